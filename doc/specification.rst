@@ -1,0 +1,76 @@
+KARAWANKS-TMR specification
+===========================
+
+KARAWANKS-TMR refines the merge vectors of one luma coding unit (CU) per command by template matching, for the decoder side of an ECM-class video system. For each active reference list it searches integer offsets within ±8 samples of the signaled merge vector and returns the offset of least cost. When the CU's illumination compensation (IC) flag is set, the cost is mean-removed and the block also returns a least-squares scale and offset. The companion encoder runs the same procedure, so every result must equal that of the reference model (``model/tmr_model.py``) bit for bit.
+
+The block is one flat ASAP7 level, ``tmr``, clocked at 1.0625 GHz (941 ps), with nine ``fakeram7_64x256`` macros. Ports, formats and registers are given in the interface document. This document gives the algorithm, the arithmetic, the schedule and the physical plan.
+
+Algorithm
+---------
+
+Window and template
+~~~~~~~~~~~~~~~~~~~
+
+A window ``R`` is 36 x 36 samples with the CU's origin at row 12, column 12. A CU is ``W`` wide and ``H`` high, each 8 or 16. The template ``T`` is L-shaped and four samples deep: the top part is rows -4 to -1 over columns 0 to ``W-1``, and the left part is rows 0 to ``H-1`` over columns -4 to -1. It has ``N = 4W + 4H`` samples (64, 96 or 128).
+
+For an offset ``(x, y)``, template sample ``T(r, c)`` is compared with window sample ``R(12 + y + r, 12 + x + c)``.
+
+Cost
+~~~~
+
+Without IC the cost of ``(x, y)`` is
+
+``cost = sum |T - R| + dist[|x|] + dist[|y|]``
+
+over the ``N`` template positions, where ``dist`` is the applied nine-entry distance table of 12-bit entries.
+
+With IC each difference is reduced by a mean term ``m`` of that candidate:
+
+``D = sum T - sum R``
+
+``m = (D * rmean[N] + 2^15) >> 16``
+
+``cost = sum |T - R - m| + dist[|x|] + dist[|y|]``
+
+where ``>>`` is an arithmetic shift (floor) and ``rmean`` is the model's reciprocal table: 1024 for ``N = 64``, 683 for ``N = 96`` and 512 for ``N = 128``. Every cost fits in 19 bits.
+
+Search
+~~~~~~
+
+The search keeps a center, its cost and a 17 x 17 visited map of the offsets already costed for this list. It starts by costing ``(0, 0)``.
+
+A diamond step costs the points ``(0,-2)``, ``(1,-1)``, ``(2,0)``, ``(1,1)``, ``(0,2)``, ``(-1,1)``, ``(-2,0)``, ``(-1,-1)`` around the center, in that order. A point outside ±8 in either coordinate, or already visited, is skipped. The point of least cost wins, and a tie goes to the earlier point, the center being earliest. The diamond repeats until the center wins or the new center has ``|x| = 8`` or ``|y| = 8``. A diamond step is counted when it is begun, even if all its points are skipped.
+
+One cross step follows, with the points ``(0,-1)``, ``(1,0)``, ``(0,1)``, ``(-1,0)`` and the same rules. Its winner is the list's result, with the winner's cost.
+
+Skipping visited points changes no result: the center's cost is never above that of a visited point, and the center is always the earlier candidate. Early termination of a candidate whose partial cost has reached the best cost known at the start of its pass changes no result either, since that best belongs to an earlier candidate.
+
+Compensation
+~~~~~~~~~~~~
+
+Without IC the result has ``scale = 32`` and ``offset = 0``. With IC the compensation unit takes the reference samples ``X`` at the final offset and the template samples ``Y`` over the same ``N`` positions and forms
+
+``Sx = sum X``, ``Sy = sum Y``, ``Sxx = sum X*X``, ``Sxy = sum X*Y``
+
+``num = N*Sxy - Sx*Sy``, ``den = N*Sxx - Sx*Sx``
+
+If ``den`` is 0 the scale is 32. Otherwise, with ``k = max(0, bitlen(den) - 6)``, ``dn = den >> k`` and ``nk = num >> k`` (arithmetic):
+
+- if ``nk < 0`` the scale is 0;
+- otherwise ``scale = min(127, (min(nk, 511) * rdiv[dn] + 2^10) >> 11)``, where ``rdiv[d] = (2^16 + d/2) / d`` in integer division, for ``d`` from 1 to 63.
+
+The offset is
+
+``offset = clamp(((32*Sy - scale*Sx) * rmean[N] + 2^20) >> 21, -1024, 1023)``
+
+Stated widths: ``Sx`` and ``Sy`` fit in 17 bits, ``Sxx`` and ``Sxy`` in 27, and ``num`` and ``den`` in 36 bits signed.
+
+Reference model and cases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model is the definition of every rounding above. ``model/gen_cases.py`` writes the test cases in ``tests/cases/`` from fixed seeds, and the testbench reads them.
+
+Throughput workload
+~~~~~~~~~~~~~~~~~~~
+
+The workload run sends 16x16 CUs, three in four bi-predicted and one in four with IC, on smooth synthetic content whose true offsets are uniform within ±3, from a fixed seed. Streams are always valid and results always ready. The bench prints ``FIGURE cycles_per_cu N``, the cycles from the first command accepted to the last result accepted over the number of CUs, and the mean number of diamond steps per list, read from ``STEP_COUNT``. The specification's limit is 320 cycles per CU with eight engines.
