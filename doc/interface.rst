@@ -174,7 +174,7 @@ A window is 36 rows of 36 samples for one list of one CU. The CU's origin is at 
 
 Bit 120 of every beat gives the window's list (0 for L0, 1 for L1). Bits 127:121 must be 0 and are ignored. The list is taken from the window's first beat.
 
-Windows of one list must be sent in the order of the commands that use that list. The windows of the two lists are independent, so a bi-predicted CU may send its L0 and L1 windows in either order or interleaved by whole windows. A window may be sent before or after its command, but a source must never wait for a window to be accepted before sending an earlier command. The block stores up to two windows per list: the one that the current CU is searching and the next one. ``win_tready`` is low while the next window of the beat's list has no free bank, and a window for the other list waits behind it.
+Windows of one list must be sent in the order of the commands that use that list. The windows of the two lists are independent, so a bi-predicted CU may send its L0 and L1 windows in either order or interleaved by whole windows. A window may be sent before or after its command, but a source must never wait for a window to be accepted before sending an earlier command. The block stores up to two windows per list: the one that the current CU is searching and the next one. When the next window of a list has no free bank, its beats wait in the block's input buffer and ``win_tready`` falls, so a window for the other list waits behind it.
 
 The block counts beats. A window ends after its 108th beat whatever ``win_tlast`` says, and a ``win_tlast`` that disagrees with the count increments the window framing error counter (register ``FRAMING``).
 
@@ -360,7 +360,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released synchronously inside the block. It must stay low for at least 16 ``clk`` cycles. ``hresetn`` must stay low for at least 4 ``hclk`` cycles and is released on an ``hclk`` rising edge. The two resets may be applied in any order and may overlap.
 
-While ``rst_n`` is low, and until the core has been reset internally, ``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` are 0. While ``hresetn`` is low, the slave gives OKAY responses with ``ahb_hrdata`` of zero and ignores transfers.
+``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` fall to 0 within two ``clk`` cycles after ``rst_n`` falls, when the synchronized reset arrives, and stay 0 until the core is out of reset. A partner must therefore stop transferring on its own ``rst_n``. While ``hresetn`` is low, the slave gives OKAY responses with ``ahb_hrdata`` of zero and ignores transfers.
 
 A reset of the core alone (``rst_n``) clears the command queue, every stored window and template, the search in progress, the results not yet accepted, the framing errors and the counters. Registers keep their values. After ``rst_n`` rises the core asks for the committed copy, and ``cmd_ready`` stays low until it has arrived. The streams accept beats as soon as their logic is out of reset. The partners of every core port must restart with ``rst_n``: the first beat accepted on each stream after the reset starts a new window or template, the first command accepted is the first CU, and a result beat that was not accepted before the reset is lost.
 

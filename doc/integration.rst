@@ -1,0 +1,58 @@
+KARAWANKS-TMR integration notes
+===============================
+
+The block is delivered as one flat hard macro, ``tmr``, with GDS, LEF, Liberty at the SS and FF corners, the routed netlist, SPEF and the SDC of each mode. Two instances are planned, one in each decoder core. This page lists what the parent level must provide and what it may assume.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``clk``
+     - 941 ps in functional mode, 10 ns in scan shift. Setup uncertainty 28 ps, hold 8 ps.
+   * - ``hclk``
+     - 2.5 ns in functional mode, 10 ns in scan shift, asynchronous to ``clk``. Setup uncertainty 75 ps, hold 8 ps.
+   * - ``rst_n``
+     - Asynchronous assertion, at least 16 ``clk`` cycles low. The path from the pin to the first synchronizer flop is bounded by ``set_max_delay`` and has no hold check.
+   * - ``hresetn``
+     - Released on an ``hclk`` rising edge, at least 4 ``hclk`` cycles low, timed as an AHB-Lite input with the 1.25 ns budget.
+
+The partners of the window, template, command and result ports must be reset with ``rst_n``. After a core reset, the first beat accepted on each stream starts a new window or template, the first command accepted is the first CU, and results not accepted before the reset are lost. A source that keeps its position across ``rst_n`` would pair later windows with the wrong commands.
+
+Port timing
+-----------
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. Port budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Budget in functional mode
+   * - ``win_*``, ``tpl_*``
+     - west
+     - 375 ps in and out, on ``clk``
+   * - ``cmd_*``
+     - south
+     - 470 ps in and out, on ``clk``
+   * - ``res_*``
+     - east, below the keep-out
+     - 425 ps in and out, on ``clk``
+   * - ``ahb_*``, ``hresetn``
+     - south
+     - 1.25 ns in and out, on ``hclk``
+   * - ``scan_*``
+     - south
+     - 40% of the period of the chain's clock
+   * - every port in scan shift
+     -
+     - 40% of 10 ns
+
+Keep-out and layers
+-------------------
+
+A 20 x 20 um area at the north-east corner of the block is empty on every layer and is reserved for the SoC's process and temperature monitor. Signals use M1 to M7. M8 and M9 carry only the power grid, and the supply pins are on M9.

@@ -1,0 +1,153 @@
+KARAWANKS-TMR verification
+==========================
+
+The top-level testbench ``tmr_tb`` drives ``tmr`` only at its ports and judges it only by what the interface document states. It was written from that document and the specification, not from the RTL. The stimulus and the expected results come from the reference model, which writes one folder of test cases for each bench run under ``tests/cases/``. A run prints ``BENCH PASS`` as its last line when every check has passed, and ``BENCH FAIL`` otherwise, after a readable line for each error (at most twenty of each kind).
+
+The bench is built by Verilator with ``--binary --timing`` and runs from the project's root. Each run is selected by plusargs, and ``+period_ns`` sets the ``clk`` period (0.941 ns by default). ``hclk`` has a period of 2.5 ns and starts 0.3137 ns after ``clk``, so the two clocks drift through every phase. The bench has no parameter override, file write, DPI call or reference inside ``dut``.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tmr_tb``
+     - clocks, resets, case files, run sequences, port rules, watchdog and verdict
+   * - ``stream_source``
+     - valid/ready source for windows, templates and commands, with seeded gaps and ignored bits filled at random
+   * - ``result_sink``
+     - result ready pattern, and the check of every result beat against the case
+   * - ``ahb_master``
+     - AHB-Lite master that runs a list of transfers back to back, with another slave's wait states and checked responses
+   * - ``ahb_monitor``
+     - AHB-Lite slave protocol check on every ``hclk`` edge
+
+Every input is driven on the falling edge of its clock and every output is sampled on the rising edge, so the bench has no race with the design on RTL or on a netlist. Random choices come from the bench's own generators seeded by ``+seed``, so a run repeats exactly on every simulator start.
+
+Stimulus
+--------
+
+Windows are sent in the order of ``win.hex``, which follows the command order for each list. Templates are sent one for each command in command order, and commands in the order of ``cmd.hex``. The three sources are independent, so windows run ahead of commands or behind them as the gaps and ready signals fall. Some runs hold one source back at the start to force one order (see the table of runs). No source ever waits for another.
+
+Outside the workload run, each source leaves a gap before a beat with a set probability, and the result ready is dropped the same way. Bits that the interface marks as ignored are filled at random: template bits 127:120, bits 127:80 of the eleventh template beat and command bits 63:21. ``scan_in`` toggles at random while ``scan_en`` is held at 0. Bits 127:121 of a window beat must be 0 and are sent as 0.
+
+Checks
+------
+
+The following checks are active in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - result beats
+     - each beat equals the next word of ``res.hex`` (or ``res_alt.hex`` where the run expects the second table), and a missing or extra beat is an error
+   * - result order
+     - tag and list of each beat follow the command order, with L0 before L1, and a command with no active list gives no beat
+   * - reserved patterns
+     - a CU without IC returns scale 32 and offset 0, and both offsets lie within ±8
+   * - result handshake
+     - ``res_valid`` stays high and ``res_data`` stays stable until the beat is accepted
+   * - core reset
+     - from the fourth ``clk`` edge with ``rst_n`` low, ``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` are 0, while every source offers a beat and the result ready is high
+   * - AHB-Lite slave
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY in every cycle except the two cycles of an ERROR response, which come for exactly the transfers that are not a word or not word aligned
+   * - fabric reset
+     - while ``hresetn`` is low, the slave answers OKAY with no wait state and ``ahb_hrdata`` of zero
+   * - counters
+     - at the end, ``CU_COUNT`` equals the number of commands, ``STEP_COUNT`` the model's diamond steps, ``FRAMING`` the framing errors that the case carries, and ``STATUS`` reads configured, not pending and not busy
+   * - watchdog
+     - a run fails after 40,000 ``clk`` cycles with no transfer while traffic is due, or when it exceeds its cycle budget, and names the beat that never came
+
+The allowance of three ``clk`` edges after ``rst_n`` falls covers the two synchronizer stages of the core reset and the port flop behind them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - Stimulus
+     - Checks and coverage
+   * - ``workload``
+     - ``+test=workload``
+     - 128 CUs of 16x16, three in four bi-predicted and one in four with IC, sources always valid and results always ready
+     - prints ``FIGURE cycles_per_cu``, the ``clk`` cycles from the first command accepted to the last result accepted over the number of CUs (rounded down), and the mean diamond steps per list from ``STEP_COUNT``, which must equal the model's (design review R1, R3, R9)
+   * - ``sizes``
+     - ``+test=sizes +seed=1``
+     - every CU size with each list mask, with and without IC, and a command with no active list. Commands are held back for 600 cycles, so windows arrive first.
+     - results of every size and mask
+   * - ``ic``
+     - ``+test=ic +seed=2``
+     - bi-predicted IC CUs, with a zero and a small denominator, a negative numerator, a saturated scale and a clamped offset. Windows are held back for 500 cycles, so commands wait for them.
+     - compensation of both lists (R4)
+   * - ``edges``
+     - ``+test=edges +seed=3``
+     - true offsets at and beyond ±8, ties, flat content, and a bi-predicted CU whose L0 ends at (2,-8) and L1 at (1,1). Templates are held back for 400 cycles.
+     - range clamp and tie rules, independent taps of the two lists (R5)
+   * - ``stalls``
+     - ``+test=stalls +seed=4``
+     - gaps before 40% of beats, result ready dropped half the time, and pauses of 200 to 711 cycles on each port. Register polls wait behind another slave's wait states.
+     - every result under backpressure and starvation on every port
+   * - ``regs``
+     - ``+test=regs +seed=5``
+     - reset values, unlisted and aliased addresses, write and read of every bit, writes to read-only registers, ERROR for each non-word size and unaligned address, IDLE, BUSY, an unselected slave, another slave's wait states and a read right after a write. A commit is followed by a second one while the first is pending, and then by traffic.
+     - register map and AHB-Lite behaviour, and the later of two commits is the one applied
+   * - ``reset_core``
+     - ``+test=reset_core +seed=6``
+     - ``rst_n`` alone for 16 cycles in mid-traffic, then the whole case again with every partner restarted and a command and a beat offered in the first cycle after reset. The reset is then moved through each of 32 ``clk`` cycles after a commit of the second table, and applied once more in mid-traffic.
+     - no transfer during reset, results of the restarted case, registers kept, the committed table reloaded and the counters cleared
+   * - ``reset_fabric``
+     - ``+test=reset_fabric +seed=7``
+     - ``hresetn`` alone for 4 cycles, moved through each cycle of a commit's crossing and applied four times in mid-traffic, once with a commit pending. Transfers are made during the reset, and a write and a read in the first ``hclk`` cycles after it.
+     - registers back to reset values, the core keeps the applied second table and its counts, the access after reset is served (R6)
+   * - ``reset_both``
+     - ``+test=reset_both +seed=8``
+     - both resets at minimum length in mid-traffic and moved through each of 32 cycles after a commit, then a case with the reset table. Last, ``rst_n`` alone with the second table written and committed during it, and a command offered from the first cycle after it.
+     - the core returns to the reset table, and the first command after reset uses the table committed during it (R7)
+   * - ``commit``
+     - ``+test=commit +seed=9``
+     - a commit of the second table during traffic, with commands paused until the pending bit reads 0
+     - each CU equals ``res.hex`` or ``res_alt.hex`` in full, switches once and never back, and every command accepted after the pending bit reads 0 uses the second table
+   * - ``et_off``
+     - ``+test=et_off +seed=10``
+     - early termination disabled through ``CTRL``
+     - results equal those with early termination
+
+The second table of the reset and commit runs comes from ``table_alt.hex`` and its results from ``res_alt.hex``. ``STEP_COUNT`` is compared only where the counted CUs all used ``table.hex``, since ``steps.hex`` gives the model's steps for that table.
+
+Step latency
+------------
+
+The step loop is measured by a separate bench, ``latency_tb``, which holds ``tmr_tb`` and watches the design from inside. For each list it counts the cycles from ``step_cost_done`` of the step controller to the next ``first_acc`` of an engine serving that list. A CU start ends the wait, so the gap between the last step of one CU and the first of the next is not counted. The bench runs every case with ``+nostall`` (no gaps and no backpressure), prints the worst figure of each list and fails above 10 cycles. ``make latency-selftest`` applies ``tb/latency/lengthen.patch``, which adds one register in the row path, to a copy of the RTL and passes only if the check then fails.
+
+Four-state check
+----------------
+
+``tb/fourstate/fourstate_tb.v`` runs in Icarus with the cell and SRAM models. Both resets are applied at their minimum length to a design that starts unknown, with every data input left unknown and every valid and select at 0. For 400 ``clk`` cycles after the reset, no control output (``win_tready``, ``tpl_tready``, ``cmd_ready``, ``res_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_out``) may be unknown. ``make fourstate-selftest`` removes one reset from a copy of the RTL with ``tb/fourstate/noreset.patch`` and passes only if the check then fails.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``sim``
+     - builds the bench in ``build/tb/`` and runs every run, with the time of each
+   * - ``sim-RUN``
+     - one run, for example ``sim-reset_both``
+   * - ``latency``
+     - step latency over every run without backpressure
+   * - ``latency-selftest``
+     - the latency check on the lengthened pipeline, which must fail
+   * - ``fourstate``
+     - the four-state check
+   * - ``fourstate-selftest``
+     - the four-state check with one reset removed, which must fail

@@ -1,0 +1,17 @@
+module reset_sync (
+  input  clk,
+  input  rst_n,
+  output reset
+);
+
+  reg first_stage;
+  reg second_stage;
+
+  always @(posedge clk) begin
+    first_stage <= !rst_n;
+    second_stage <= first_stage;
+  end
+
+  assign reset = second_stage;
+
+endmodule
