@@ -176,7 +176,7 @@ Bit 120 of every beat gives the window's list (0 for L0, 1 for L1). Bits 127:121
 
 Windows of one list must be sent in the order of the commands that use that list. The windows of the two lists are independent, so a bi-predicted CU may send its L0 and L1 windows in either order or interleaved by whole windows. A window may be sent before or after its command, but a source must never wait for a window to be accepted before sending an earlier command. The block stores up to two windows per list: the one that the current CU is searching and the next one. When the next window of a list has no free bank, its beats wait in the block's input buffer and ``win_tready`` falls, so a window for the other list waits behind it.
 
-The block counts beats. A window ends after its 108th beat whatever ``win_tlast`` says, and a ``win_tlast`` that disagrees with the count increments the window framing error counter (register ``FRAMING``).
+The block counts beats. A window ends after its 108th beat whatever ``win_tlast`` says, and each beat whose ``win_tlast`` disagrees with the count increments the window framing error counter (register ``FRAMING``).
 
 Template stream
 ---------------
@@ -233,7 +233,7 @@ A CU starts when its command, its template and a complete window for each active
 Results
 -------
 
-The block returns one beat for each active list, in command order, and within a CU the L0 beat before the L1 beat.
+The block returns one beat for each active list, in command order, and within a CU the L0 beat before the L1 beat. Once ``res_valid`` is 1, it and ``res_data`` hold until the beat is accepted. The sources of the other core ports must likewise hold a beat or command until it is accepted, as AXI4-Stream requires.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ The registers are a 4 KB AHB-Lite slave on ``hclk``. Every transfer completes wi
      - ``STATUS``
      - RO
      - 0
-     - bit 0: core configured, bit 1: commit pending, bit 2: core busy
+     - bit 0: core configured, bit 1: commit pending, bit 2: core busy (a command queued, a CU started and not finished, or a result beat waiting)
    * - 0x010
      - ``FRAMING``
      - RO
@@ -339,7 +339,7 @@ The registers are a 4 KB AHB-Lite slave on ``hclk``. Every transfer completes wi
      - 0
      - diamond steps begun, over all lists
 
-Unused bits read as zero. The reset distance table is ``4*k`` for entry ``k``.
+Unused bits read as zero. A read returns the value of every write completed before it, including one in the cycle just before. The reset distance table is ``4*k`` for entry ``k``.
 
 Staged values and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +353,7 @@ The early-termination bit changes only the number of cycles. Results are the sam
 Counters
 ~~~~~~~~
 
-``FRAMING``, ``CU_COUNT`` and ``STEP_COUNT`` are kept in the core domain and copied to ``hclk`` continuously. A read returns a copy that is at most 32 ``hclk`` cycles old. All three clear on ``rst_n`` and wrap at their width.
+``FRAMING``, ``CU_COUNT``, ``STEP_COUNT`` and ``STATUS`` bits 0 and 2 are kept in the core domain and copied to ``hclk`` continuously. A read returns a copy that is at most 32 ``hclk`` cycles old. For 400 ``clk`` cycles after either reset ends they may still show values from before it. The counters clear on ``rst_n`` and wrap at their width.
 
 Resets
 ------

@@ -24,14 +24,14 @@ Bench structure
    * - ``ahb_monitor``
      - AHB-Lite slave protocol check on every ``hclk`` edge
 
-Every input is driven on the falling edge of its clock and every output is sampled on the rising edge, so the bench has no race with the design on RTL or on a netlist. Random choices come from the bench's own generators seeded by ``+seed``, so a run repeats exactly on every simulator start.
+Every input is driven on the falling edge of its clock and every output is judged at the rising edge, which avoids races with the design on RTL and on netlists. Random choices come from the bench's own generators seeded by ``+seed``, so a run repeats exactly on every simulator start.
 
 Stimulus
 --------
 
 Windows are sent in the order of ``win.hex``, which follows the command order for each list. Templates are sent one for each command in command order, and commands in the order of ``cmd.hex``. The three sources are independent, so windows run ahead of commands or behind them as the gaps and ready signals fall. Some runs hold one source back at the start to force one order (see the table of runs). No source ever waits for another.
 
-Outside the workload run, each source leaves a gap before a beat with a set probability, and the result ready is dropped the same way. Bits that the interface marks as ignored are filled at random: template bits 127:120, bits 127:80 of the eleventh template beat and command bits 63:21. ``scan_in`` toggles at random while ``scan_en`` is held at 0. Bits 127:121 of a window beat must be 0 and are sent as 0.
+Outside the workload run, each source leaves a gap before a beat with a set probability, and the result ready is dropped the same way. Bits that the interface marks as ignored are filled at random: template bits 127:120, bits 127:80 of the eleventh template beat and command bits 63:21. ``scan_in`` toggles at random while ``scan_en`` is held at 0. Bits 127:121 of a window beat must be 0 and are sent as 0. In the ``edges``, ``stalls`` and ``reset_core`` runs every third window and every fourth template carries one wrong ``tlast``, either early or missing, and ``FRAMING`` must count each of them once.
 
 Checks
 ------
@@ -57,8 +57,10 @@ The following checks are active in every run.
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY in every cycle except the two cycles of an ERROR response, which come for exactly the transfers that are not a word or not word aligned
    * - fabric reset
      - while ``hresetn`` is low, the slave answers OKAY with no wait state and ``ahb_hrdata`` of zero
+   * - status polls
+     - during traffic ``STATUS`` reads configured with bits 31:3 zero and shows the core busy at least once, and ``CU_COUNT`` and ``STEP_COUNT`` never fall. Polls in the 400 ``clk`` cycles after a reset are not judged, since the copy of the status may then be old.
    * - counters
-     - at the end, ``CU_COUNT`` equals the number of commands, ``STEP_COUNT`` the model's diamond steps, ``FRAMING`` the framing errors that the case carries, and ``STATUS`` reads configured, not pending and not busy
+     - at the end, ``CU_COUNT`` equals the number of commands, ``STEP_COUNT`` the model's diamond steps, ``FRAMING`` the wrong ``tlast`` beats that were sent, and ``STATUS`` reads configured, not pending and not busy
    * - watchdog
      - a run fails after 40,000 ``clk`` cycles with no transfer while traffic is due, or when it exceeds its cycle budget, and names the beat that never came
 
@@ -112,8 +114,8 @@ Runs
      - the core returns to the reset table, and the first command after reset uses the table committed during it (R7)
    * - ``commit``
      - ``+test=commit +seed=9``
-     - a commit of the second table during traffic, with commands paused until the pending bit reads 0
-     - each CU equals ``res.hex`` or ``res_alt.hex`` in full, switches once and never back, and every command accepted after the pending bit reads 0 uses the second table
+     - a commit of the second table during traffic, with commands paused until the pending bit reads 0. The case then runs again after ``rst_n``, with eight commits that change the table, each followed by ``hresetn`` 0 to 7 ``hclk`` cycles later.
+     - each CU equals ``res.hex`` or ``res_alt.hex`` in full. In the first pass the results switch tables once and never back, and every command accepted after the pending bit reads 0 uses the second table. In the second pass a commit cut by the fabric reset is applied whole or not at all.
    * - ``et_off``
      - ``+test=et_off +seed=10``
      - early termination disabled through ``CTRL``
@@ -124,7 +126,7 @@ The second table of the reset and commit runs comes from ``table_alt.hex`` and i
 Step latency
 ------------
 
-The step loop is measured by a separate bench, ``latency_tb``, which holds ``tmr_tb`` and watches the design from inside. For each list it counts the cycles from ``step_cost_done`` of the step controller to the next ``first_acc`` of an engine serving that list. A CU start ends the wait, so the gap between the last step of one CU and the first of the next is not counted. The bench runs every case with ``+nostall`` (no gaps and no backpressure), prints the worst figure of each list and fails above 10 cycles. ``make latency-selftest`` applies ``tb/latency/lengthen.patch``, which adds one register in the row path, to a copy of the RTL and passes only if the check then fails.
+The step loop is measured by a separate bench, ``latency_tb``, which holds ``tmr_tb`` and watches the design from inside. For each list it counts the cycles from ``step_cost_done`` of the step controller to the next ``first_acc`` of an engine serving that list. A CU start ends the wait, so the gap between the last step of one CU and the first of the next is not counted. The bench runs every case with ``+nostall`` (no gaps and no backpressure), prints the worst figure of each list and fails above 10 cycles. It reads ``step_cost_done`` in ``u_step_controller``, ``first_acc`` and ``acc_list`` in ``gen_engine[i].u_cost_engine``, and the start handshake of ``u_cu_sequencer``. Its parameter ``ENGINES`` must equal that of the design. ``make latency-selftest`` applies ``tb/latency/lengthen.patch``, which adds one register in the row path, to a copy of the RTL and passes only if the check then fails.
 
 Four-state check
 ----------------
