@@ -174,49 +174,58 @@ module cost_engine (
   end
 
   // difference and magnitude
-  // the mean term is kept negated, so each difference is one three-input add
+  // the mean term is kept negated, so each difference is one three-input add, and a negative
+  // difference is inverted here while its plus one enters the tree as a carry
   reg  [11:0] mean_negated;
   wire [11:0] mean_term = (difference_kind == KIND_MEAN) ? mean_negated : 12'd0;
   reg  [95:0] lane_values;
+  reg  [7:0]  lane_signs;
   reg  [11:0] forward;
-  reg  [11:0] backward;
+  reg         negative;
   integer     lane;
 
   always @(*) begin
     lane_values = 96'd0;
+    lane_signs = 8'd0;
     forward = 12'd0;
-    backward = 12'd0;
+    negative = 1'b0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
       forward = {2'b00, difference_template[10*lane +: 10]} - {2'b00, difference_window[10*lane +: 10]} + mean_term;
-      backward = {2'b00, difference_window[10*lane +: 10]} - {2'b00, difference_template[10*lane +: 10]} - mean_term;
+      negative = forward[11] & (difference_kind != KIND_SUM) & difference_lanes[lane];
       if (difference_lanes[lane])
-        lane_values[12*lane +: 12] = (forward[11] && difference_kind != KIND_SUM) ? backward : forward;
+        lane_values[12*lane +: 12] = forward ^ {12{negative}};
+      lane_signs[lane] = negative;
     end
   end
 
   reg [95:0] tree_values;
+  reg [7:0]  tree_signs;
 
-  always @(posedge datapath_clock)
+  always @(posedge datapath_clock) begin
     tree_values <= lane_values;
+    tree_signs <= lane_signs;
+  end
 
   // lane tree and distance term
-  // the distance term enters on the fourth slot of a cost pass, once it has been computed
+  // the distance term enters on the fourth slot of a cost pass, once it has been computed, and
+  // the eight sign corrections fill the free lowest bits of the carry rows
   reg [12:0] distance;
 
   always @(posedge datapath_clock)
     if (init_write)
       distance <= init_value;
 
-  function [31:0] carry_save;
+  function automatic [31:0] carry_save;
     input [15:0] a;
     input [15:0] b;
     input [15:0] c;
+    input        carry_in;
     reg   [15:0] sum;
     reg   [14:0] carry;
     begin
       sum = a ^ b ^ c;
       carry = (a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]);
-      carry_save = {carry, 1'b0, sum};
+      carry_save = {carry, carry_in, sum};
     end
   endfunction
 
@@ -229,18 +238,18 @@ module cost_engine (
   wire [15:0] lane5 = {{4{tree_values[71]}}, tree_values[71:60]};
   wire [15:0] lane6 = {{4{tree_values[83]}}, tree_values[83:72]};
   wire [15:0] lane7 = {{4{tree_values[95]}}, tree_values[95:84]};
-  wire [31:0] level1_a = carry_save(lane0, lane1, lane2);
-  wire [31:0] level1_b = carry_save(lane3, lane4, lane5);
-  wire [31:0] level1_c = carry_save(lane6, lane7, distance_term);
-  wire [31:0] level2_a = carry_save(level1_a[15:0], level1_a[31:16], level1_b[15:0]);
-  wire [31:0] level2_b = carry_save(level1_b[31:16], level1_c[15:0], level1_c[31:16]);
-  wire [31:0] level3 = carry_save(level2_a[15:0], level2_a[31:16], level2_b[15:0]);
-  wire [31:0] level4 = carry_save(level3[15:0], level3[31:16], level2_b[31:16]);
+  wire [31:0] level1_a = carry_save(lane0, lane1, lane2, tree_signs[0]);
+  wire [31:0] level1_b = carry_save(lane3, lane4, lane5, tree_signs[1]);
+  wire [31:0] level1_c = carry_save(lane6, lane7, distance_term, tree_signs[2]);
+  wire [31:0] level2_a = carry_save(level1_a[15:0], level1_a[31:16], level1_b[15:0], tree_signs[3]);
+  wire [31:0] level2_b = carry_save(level1_b[31:16], level1_c[15:0], level1_c[31:16], tree_signs[4]);
+  wire [31:0] level3 = carry_save(level2_a[15:0], level2_a[31:16], level2_b[15:0], tree_signs[5]);
+  wire [31:0] level4 = carry_save(level3[15:0], level3[31:16], level2_b[31:16], tree_signs[6]);
 
   reg [15:0] accumulate_value;
 
   always @(posedge datapath_clock)
-    accumulate_value <= level4[15:0] + level4[31:16];
+    accumulate_value <= level4[15:0] + level4[31:16] + {15'd0, tree_signs[7]};
 
   // accumulate, compare and terminate in one cycle
   // the accumulator follows every open clock edge, and its value is taken the cycle after

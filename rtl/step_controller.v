@@ -180,24 +180,38 @@ module step_controller #(
     input [1:0] step;
     input [1:0] pass;
     input [3:0] count;
-    integer i;
     reg [7:0] members;
-    reg [2:0] dy;
+    reg [4:0] rows;
     reg [2:0] low;
     reg [2:0] high;
     begin
       members = pass_members(skip, pass, count);
-      dy = 3'd0;
-      low = 3'd2;
-      high = 3'b110;
-      for (i = 7; i >= 0; i = i - 1)
-        if (members[i]) begin
-          dy = vector_dy(step, i[2:0]);
-          if ($signed(dy) < $signed(low))
-            low = dy;
-          if ($signed(dy) > $signed(high))
-            high = dy;
-        end
+      if (step == STEP_DIAMOND)
+        rows = {members[4], members[3] | members[5], members[2] | members[6], members[1] | members[7], members[0]};
+      else if (step == STEP_CROSS)
+        rows = {1'b0, members[2], members[1] | members[3], members[0], 1'b0};
+      else
+        rows = {2'b00, members[0], 2'b00};
+      if (rows[0])
+        low = 3'b110;
+      else if (rows[1])
+        low = 3'b111;
+      else if (rows[2])
+        low = 3'd0;
+      else if (rows[3])
+        low = 3'd1;
+      else
+        low = 3'd2;
+      if (rows[4])
+        high = 3'd2;
+      else if (rows[3])
+        high = 3'd1;
+      else if (rows[2])
+        high = 3'd0;
+      else if (rows[1])
+        high = 3'b111;
+      else
+        high = 3'b110;
       pass_range = {high, low};
     end
   endfunction
@@ -450,11 +464,11 @@ module step_controller #(
       reg  [1:0]  param_pass;
       reg  [1:0]  param_kind;
 
-      // a pass that every engine has stopped is cut short if it is still being issued
+      // a pass that every engine has stopped is cut short if its slots are still being sent
       wire        event_now = uni ? group_event[0] : group_event[m];
       wire [1:0]  event_pass = uni ? group_pick_pass[1:0] : group_pick_pass[2*m +: 2];
       wire        cut = event_now & generator_valid & !generator_kind[1] & (generator_pass == event_pass);
-      wire        pass_issued = generator_valid & (generator_last | cut);
+      wire        pass_sent = generator_valid & (generator_last | cut);
       wire        decide = (state == STATE_SEARCH) & step_ready & sweep_ready;
       wire        finish = decide & (step == STEP_CROSS);
       wire        advance = decide & (step != STEP_CROSS);
@@ -618,12 +632,12 @@ module step_controller #(
       /* verilator lint_on UNUSEDSIGNAL */
 
       // generator loads
-      wire       load_next = pass_issued & !generator_kind[1] & ({1'b0, generator_pass} + 3'd1 < pass_count);
+      wire       load_next = pass_sent & !generator_kind[1] & ({1'b0, generator_pass} + 3'd1 < pass_count);
       wire       load_mean = mean_wait & (mean_count == 2'd0);
       wire       load_comp = comp_grant[m];
       wire       load_any = begin_machine | (advance & (next_count != 4'd0)) | load_next | load_mean | load_comp;
 
-      // first slots of the following sub-passes, prepared while the current one is issued
+      // first slots of the following sub-passes, prepared while the current one is sent
       reg  [5:0]  follow_range;
       reg  [5:0]  same_range;
       reg  [5:0]  follow_row;
@@ -687,7 +701,7 @@ module step_controller #(
           generator_valid <= 1'b0;
         else if (load_any)
           generator_valid <= 1'b1;
-        else if (pass_issued)
+        else if (pass_sent)
           generator_valid <= 1'b0;
       end
 
@@ -728,12 +742,12 @@ module step_controller #(
         end
       end
 
-      // a mean pass waits three cycles after its sum pass, so that every engine has its mean term
+      // a mean pass leaves four idle slots after its sum pass, so that every engine has its mean term
       always @(posedge clk) begin
         if (reset) begin
           mean_wait <= 1'b0;
           mean_count <= 2'd0;
-        end else if (pass_issued && generator_kind == KIND_SUM) begin
+        end else if (pass_sent && generator_kind == KIND_SUM) begin
           mean_wait <= 1'b1;
           mean_count <= 2'd3;
         end else if (load_mean) begin
@@ -797,7 +811,7 @@ module step_controller #(
         end else begin
           diamond_pulse <= advance & (next_step == STEP_DIAMOND);
           done_pulse <= 1'b0;
-          release_pulse <= pass_issued & (generator_kind == KIND_COMP);
+          release_pulse <= pass_sent & (generator_kind == KIND_COMP);
           if (begin_machine) begin
             state <= STATE_SEARCH;
             step_ready <= 1'b0;
@@ -868,6 +882,7 @@ module step_controller #(
 
       always @(*) begin
         marks = 25'd0;
+        k = 0;
         if (step == STEP_CENTER)
           marks[12] = 1'b1;
         else if (step == STEP_DIAMOND)
@@ -963,6 +978,8 @@ module step_controller #(
         end
       end
 
+      integer     r;
+
       // the two rows of a sweep step always lie in different banks
       always @(posedge clk)
         if (merge_valid) begin
@@ -974,9 +991,13 @@ module step_controller #(
             map_even[second_index[4:1]] <= second_new;
           if (merge_in_range[1] && !merge_first_odd)
             map_odd[second_index[3:1]] <= second_new;
-          local_map[9 * first_local +: 9] <= first_local_row;
-          if (merge_step != 4'd4)
-            local_map[9 * second_local +: 9] <= second_local_row;
+          // local rows are written under a row compare, because Yosys reads a computed
+          // part-select write as a select at a negative offset, which Verilator takes as unknown
+          for (r = 0; r < 9; r = r + 1)
+            if (r[3:0] == first_local)
+              local_map[9 * r +: 9] <= first_local_row;
+            else if (r[3:0] == second_local)
+              local_map[9 * r +: 9] <= second_local_row;
         end
 
       // observation only: the last cost of the step is registered in this cycle, by the last
@@ -1032,8 +1053,8 @@ module step_controller #(
     end
   endgenerate
 
-  // slot pipeline of each group of engines, from issue to accumulate; in a uni-predicted cu
-  // group 1 repeats the slots of machine 0
+  // slot pipeline of each group of engines, from address to accumulate; in a uni-predicted
+  // cu group 1 repeats the slots of machine 0
   genvar g;
   generate
     for (g = 0; g < 2; g = g + 1) begin : gen_group
@@ -1041,18 +1062,18 @@ module step_controller #(
       wire       source = (g == 1) & !uni;
       wire       owner = (g == 1) & bi;
 
-      wire       issue_valid = machine_slot_valid[source];
-      wire       issue_first = machine_slot_first[source];
-      wire       issue_last = machine_slot_last[source];
-      wire       issue_distance = machine_slot_distance[source];
-      wire [1:0] issue_kind = machine_slot_kind[2*source +: 2];
-      wire [5:0] issue_row = machine_slot_row[6*source +: 6];
-      wire [5:0] issue_t0 = machine_slot_t0[6*source +: 6];
-      wire [1:0] issue_phase = machine_slot_phase[2*source +: 2];
-      wire       issue_single = machine_slot_single[source];
-      wire [2:0] issue_entry = machine_slot_entry[3*source +: 3];
-      wire [3:0] issue_start = machine_slot_start[4*source +: 4];
-      wire [1:0] issue_pass = machine_slot_pass[2*source +: 2];
+      wire       address_valid = machine_slot_valid[source];
+      wire       address_first = machine_slot_first[source];
+      wire       address_last = machine_slot_last[source];
+      wire       address_distance = machine_slot_distance[source];
+      wire [1:0] address_kind = machine_slot_kind[2*source +: 2];
+      wire [5:0] address_row = machine_slot_row[6*source +: 6];
+      wire [5:0] address_t0 = machine_slot_t0[6*source +: 6];
+      wire [1:0] address_phase = machine_slot_phase[2*source +: 2];
+      wire       address_single = machine_slot_single[source];
+      wire [2:0] address_entry = machine_slot_entry[3*source +: 3];
+      wire [3:0] address_start = machine_slot_start[4*source +: 4];
+      wire [1:0] address_pass = machine_slot_pass[2*source +: 2];
 
       reg        fetch_valid;
       reg        fetch_first;
@@ -1088,23 +1109,23 @@ module step_controller #(
           align_valid <= 1'b0;
           track_valid <= 4'd0;
         end else begin
-          fetch_valid <= issue_valid;
+          fetch_valid <= address_valid;
           align_valid <= fetch_valid;
           track_valid <= {track_valid[2:0], align_valid};
         end
       end
 
       always @(posedge clk) begin
-        fetch_first <= issue_first;
-        fetch_last <= issue_last;
-        fetch_distance <= issue_distance;
-        fetch_kind <= issue_kind;
-        fetch_t0 <= issue_t0;
-        fetch_phase <= issue_phase;
-        fetch_single <= issue_single;
-        fetch_entry <= issue_entry;
-        fetch_start <= issue_start;
-        fetch_pass <= issue_pass;
+        fetch_first <= address_first;
+        fetch_last <= address_last;
+        fetch_distance <= address_distance;
+        fetch_kind <= address_kind;
+        fetch_t0 <= address_t0;
+        fetch_phase <= address_phase;
+        fetch_single <= address_single;
+        fetch_entry <= address_entry;
+        fetch_start <= address_start;
+        fetch_pass <= address_pass;
         align_first <= fetch_first;
         align_last <= fetch_last;
         align_distance <= fetch_distance;
@@ -1269,8 +1290,8 @@ module step_controller #(
       assign init_write[GROUP*g +: GROUP] = write_strobe;
       assign init_value[13*g +: 13] = distance_sum;
 
-      assign read_valid[g] = issue_valid & mask[g];
-      assign read_row[6*g +: 6] = issue_row;
+      assign read_valid[g] = address_valid & mask[g];
+      assign read_row[6*g +: 6] = address_row;
       assign slot_valid[g] = align_valid;
       assign slot_first[g] = align_first;
       assign slot_last[g] = align_last;
