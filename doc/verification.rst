@@ -118,10 +118,17 @@ Runs
      - each CU equals ``res.hex`` or ``res_alt.hex`` in full. In the first pass the results switch tables once and never back, and every command accepted after the pending bit reads 0 uses the second table. In the second pass a commit cut by the fabric reset is applied whole or not at all.
    * - ``et_off``
      - ``+test=et_off +seed=10``
-     - early termination disabled through ``CTRL``
-     - results equal those with early termination
+     - early termination disabled through ``CTRL``, with three CUs 8 wide whose L1 search runs far to the left while L0 stays near the origin. After ``rst_n`` the case runs again one CU at a time (see Pass schedule).
+     - results equal those with early termination, and each CU alone keeps to its pass schedule
 
 The second table of the reset and commit runs comes from ``table_alt.hex`` and its results from ``res_alt.hex``. ``STEP_COUNT`` is compared only where the counted CUs all used ``table.hex``, since ``steps.hex`` gives the model's steps for that table.
+
+Pass schedule
+-------------
+
+In the second part of the ``et_off`` run each command is offered only when the previous CU's results have been received and its own windows and template have been accepted at least 16 cycles earlier, so that they are stored. Streams have no gaps and results are always ready. The cycles from the acceptance of the command to that of its last result beat must not exceed the figure that ``cycles.hex`` gives for the command. The run prints the least margin over its CUs and fails if no CU had a figure.
+
+The generator derives the figure from the search that the model performs and from the pass schedule of the microarchitecture, for eight engines. Each step's candidates are split into passes of four (bi-predicted) or eight (uni-predicted) in pattern order, and a pass takes the slots that the microarchitecture's table gives for its rows. With IC each pass is a sum pass, four idle slots and a mean pass. Successive steps of a list are 9 cycles apart, from the step loop. An IC list then uses the compensation unit, which serves the lists in the order of their requests (L0 on a tie) for ``W+H`` slots and 30 cycles each. In a bi-predicted CU the L1 beat comes at least one cycle after the L0 beat, and 16 cycles cover the start and the result path. The microarchitecture gives neither the 16 nor the 30 cycles. They were measured on the RTL with early termination disabled, and with them the figure equals the measured cycles of all 96 CUs of the ``ic``, ``sizes``, ``edges``, ``stalls`` and ``et_off`` cases exactly. With early termination a cut pass only shortens a CU, so the figure stays an upper bound. A command with no active list, or a search with a diamond step that costs no point, has the figure 0 and is not checked.
 
 Step latency
 ------------
@@ -132,6 +139,31 @@ Four-state check
 ----------------
 
 ``tb/fourstate/fourstate_tb.v`` runs in Icarus with the cell and SRAM models. Both resets are applied at their minimum length to a design that starts unknown, with every data input left unknown and every valid and select at 0. For 400 ``clk`` cycles after the reset, no control output (``win_tready``, ``tpl_tready``, ``cmd_ready``, ``res_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_out``) may be unknown. ``make fourstate-selftest`` removes one reset from a copy of the RTL with ``tb/fourstate/noreset.patch`` and passes only if the check then fails.
+
+Mutant survivors
+----------------
+
+Six mutants of the sign-off draw change nothing that the ports can show under the interface's rules, so no test catches them. They stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``template_queue``, group 1's stage 0 loads the entering template row in every cycle
+     - stage 0 is tap 0, for candidates at ``dy`` -2, and is loaded anyway in every pass that has such a candidate. In other passes it and stage 1 behind it feed only taps of rows that no candidate uses before the pass's new rows have replaced them.
+   * - the clock gate of engine 2 always open
+     - the gated registers then also take the values of empty slots, which are zero lanes, and a distance term in passes in which the engine has no candidate. Every pass restarts the accumulator, and the cost is read only in the cycle after a pass of the engine, so only power changes.
+   * - ``fabric_reset`` no longer sets the configuration handshake's busy flag
+     - capture also needs the send request of ``ahb_regs``, which ``hresetn`` clears until the first cycle after it, when the flag clears in the unchanged design too. The difference would matter only if the acknowledge were still seen high when the source leaves reset, which the minimum length of ``hresetn`` excludes (see Clock domains and crossings, Minimum lengths).
+   * - the L1 machine's ``result_scale`` set to 32 in every cycle
+     - the compensation result is loaded in the same edge that raises ``done_valid``, and ``done_data1`` is taken only in that cycle
+   * - the step controller's ``size`` follows ``start_size`` in every cycle
+     - the sequencer changes ``start_size`` only when it offers the next CU, which it does only after every list of the current CU has returned its result, and the step controller uses the size of a CU only before that
+   * - the status handshake's request held for one ``clk`` cycle only
+     - a request that ``hclk`` misses is followed by a new capture three ``clk`` cycles after the last, so the status copy arrives more often than with the four-phase protocol. In a simulation without delays no copy can tear, and at the interface's clock frequencies enough requests are sampled that every copy is fresher than the 32 ``hclk`` cycles allowed.
+
+The mutant that lengthens some passes of the L1 search of a bi-predicted CU 8 wide by two slots changes only the cycle count, and the pass schedule check of the ``et_off`` run catches it.
 
 Make targets
 ------------

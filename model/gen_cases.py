@@ -161,6 +161,80 @@ def find_unit(seed, build, accept, attempts=2000):
     raise RuntimeError(f"no unit found from seed {seed}")
 
 
+# pass schedule of the rtl with eight engines, from the microarchitecture's "Slots and passes",
+# "Engine assignment and pass schedule", "Step loop" and "Compensation and bank release"
+
+ENGINES = 8
+MEAN_GAP = 4
+STEP_GAP = 9
+
+# the tables give neither of these, so they are the rtl's, measured on the cases with early
+# termination disabled: command to first accumulate plus last accumulate to result beat, and
+# the compensation unit's time after its pass
+START_LATENCY = 16
+COMPENSATION_TAIL = 30
+
+
+def step_centers(search):
+    """Center of each step of a search: (0, 0), then the path, the cross around its end."""
+    centers = [(0, 0)] + search.path[:len(search.costed) - 2]
+    return centers + [search.path[-1]]
+
+
+def list_cycles(result, size, ic, bi):
+    """Cycles from the first accumulate of the center pass to the last of the cross step.
+
+    Returns None for a search with a diamond step that costed no point, which the schedule
+    does not cover.
+    """
+    width, height = model.SIZES[size]
+    engines = ENGINES // 2 if bi else ENGINES
+    search = result.search
+    cycles = 0
+    for center, points in zip(step_centers(search), search.costed):
+        if not points:
+            return None
+        vertical = [point[1] - center[1] for point in points]
+        for start in range(0, len(vertical), engines):
+            group = vertical[start:start + engines]
+            slots = (width // 8) * (max(group) - min(group) + 4) + height
+            cycles += 2 * slots + MEAN_GAP if ic else slots
+    return cycles + STEP_GAP * (len(search.costed) - 1)
+
+
+def cu_cycles(unit, results):
+    """Cycles from the acceptance of the command to that of its last result beat.
+
+    The CU's windows and template are stored before its command, no other CU is active and
+    results are always ready. With early termination the figure is an upper bound. A command
+    with no active list, or a search that the schedule does not cover, gives 0.
+    """
+    command = unit.command
+    lists = command.lists()
+    if not lists:
+        return 0
+    width, height = model.SIZES[command.size]
+    bi = len(lists) == 2
+    ends = {}
+    for list_index in lists:
+        ends[list_index] = list_cycles(results[list_index], command.size, command.ic, bi)
+        if ends[list_index] is None:
+            return 0
+
+    # one compensation unit, served in the order of the requests, L0 first on a tie
+    if command.ic:
+        free = 0
+        for list_index in sorted(lists, key=lambda index: (ends[index], index)):
+            start = max(ends[list_index], free)
+            ends[list_index] = start + width + height + COMPENSATION_TAIL
+            free = ends[list_index]
+
+    # the L1 beat follows the L0 beat
+    if bi:
+        return START_LATENCY + max(ends[0] + 1, ends[1])
+    return START_LATENCY + ends[lists[0]]
+
+
 # runs
 
 @dataclass
@@ -307,6 +381,13 @@ def commit_run():
 def et_off_run():
     rng = random.Random(1008)
     units = mixed_units(rng, 16, limit=5)
+    tag_list = tags(rng, 3)
+    units.append(make_unit(rng, tag_list[0], 1, 3, 0, shifts={0: (0, 0), 1: (-8, 0)}, noise=1,
+                           note="8 wide, L1 searches to the left edge while L0 stays"))
+    units.append(make_unit(rng, tag_list[1], 0, 3, 0, shifts={0: (1, 0), 1: (-6, 0)}, noise=1,
+                           note="8 wide, L1 searches far while L0 stays"))
+    units.append(make_unit(rng, tag_list[2], 1, 3, 1, shifts={0: (0, 1), 1: (-6, -2)}, noise=1,
+                           note="8 wide with IC, L1 searches far while L0 stays"))
     return Run("et_off", units, control=0, seed=1008)
 
 
@@ -381,6 +462,7 @@ def write_run(run, folder):
         command_lines.append(f"{command:016x}")
 
     results, steps, lists = expected(run, run.distance)
+    cycles = [cu_cycles(unit, refine_unit(unit, run.distance)) for unit in run.units]
     alternative_results = []
     alternative = run.alternative or run.distance
     alternative_control = run.alternative_control if run.alternative else run.control
@@ -404,6 +486,7 @@ def write_run(run, folder):
     write_hex(folder / "table_alt.hex", table_lines(alternative, alternative_control))
     write_hex(folder / "steps.hex", [f"{steps:08x}", f"{lists:08x}"])
     write_hex(folder / "count.hex", [f"{value:08x}" for value in counts])
+    write_hex(folder / "cycles.hex", [f"{value:08x}" for value in cycles])
     return {"units": len(run.units), "results": len(results), "steps": steps, "lists": lists,
             "changed": sum(a != b for a, b in zip(results, alternative_results))}
 
