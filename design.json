@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "sdc/tmr_func.sdc",
-      "sdc/tmr_shift.sdc"
+      "sdc/tmr_func.sdc"
     ]
   },
   "goal": {

@@ -32,7 +32,7 @@ The block runs on two asynchronous clocks. ``clk`` (941 ps) clocks the streams, 
      - 1
      - ``reset_sync``
 
-Every synchronizer is two plain flip-flops, and the first feeds only the second. The multi-bit data of a handshake is never synchronized. It is held stable by the protocol, so its paths are bounded by a maximum delay of one ``clk`` period and need no hold check. In the analysis below a synchronizer passes a change within three edges of its receiving clock, because a first stage that samples the change in its aperture may resolve to the old value.
+Every synchronizer is two plain flip-flops, and the first feeds only the second. The reset synchronizer has a third plain flip-flop behind these two (see Resets). The multi-bit data of a handshake is never synchronized. It is held stable by the protocol, so its paths are bounded by a maximum delay of one ``clk`` period and need no hold check. In the analysis below a synchronizer passes a change within three edges of its receiving clock, because a first stage that samples the change in its aperture may resolve to the old value.
 
 Handshake protocol
 ------------------
@@ -66,7 +66,7 @@ The status handshake runs continuously. The source captures the core's status wh
 Resets
 ------
 
-``rst_n`` passes ``reset_sync``, whose output is high from the second ``clk`` edge at which ``rst_n`` is low until the second edge at which it is high. ``hresetn`` is released on an ``hclk`` edge, so ``ahb_regs`` uses it directly as a synchronous reset and serves a transfer in the first cycle after it rises. No flip-flop in the block has an asynchronous reset, and every clock gate is open while its reset is high.
+``rst_n`` passes ``reset_sync``, whose core reset is high from the third ``clk`` edge at which ``rst_n`` is low until the third edge at which it is high. Its early reset is the second stage, which leads the core reset by one edge and is used only by the flip-flops that drive core ports. ``hresetn`` is released on an ``hclk`` edge, so ``ahb_regs`` uses it directly as a synchronous reset and serves a transfer in the first cycle after it rises. No flip-flop in the block has an asynchronous reset, and every clock gate is open while its reset is high.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ Resets
      - as above
      - the core is configured with the reset values once both are released
 
-While the synchronized core reset is high, and in the cycle after it falls, ``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` are 0. Their flip-flops clear one edge after the reset rises, so the reset also masks them directly. Note that ``rst_n`` reaches the logic two ``clk`` edges after it falls, so the partners of the core ports must be held by ``rst_n`` themselves during those edges. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero.
+While the synchronized core reset is high, ``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` are 0. Each of them comes straight from a flip-flop that clears on the early reset, so it falls on the edge on which the core reset rises. It can rise in the first cycle after the core reset falls, when the logic behind the port is already out of reset. Note that ``rst_n`` reaches the logic three ``clk`` edges after it falls, so the partners of the core ports must be held by ``rst_n`` themselves during those edges. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -113,4 +113,4 @@ Every register of the block clears in one edge of its reset, so the lengths are 
      - 10.0 ns
      - 12.2 ns
 
-For ``rst_n`` the synchronized reset lasts at least 15 edges of the 16 cycles, because the asynchronous ``rst_n`` may be caught one edge late when it falls. A destination reset sets no such bound, since a destination that has not seen the request low after its reset never copies the holding register.
+For ``rst_n`` the synchronized reset lasts at least 15 edges of the 16 cycles, because the asynchronous ``rst_n`` may be caught one edge late when it falls. The early and the core reset are the same pulse delayed by two and three edges, so the third stage delays the core reset without shortening it. A destination reset sets no such bound, since a destination that has not seen the request low after its reset never copies the holding register.

@@ -360,7 +360,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released synchronously inside the block. It must stay low for at least 16 ``clk`` cycles. ``hresetn`` must stay low for at least 4 ``hclk`` cycles and is released on an ``hclk`` rising edge. The two resets may be applied in any order and may overlap.
 
-``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` fall to 0 within two ``clk`` cycles after ``rst_n`` falls, when the synchronized reset arrives, and stay 0 until the core is out of reset. A partner must therefore stop transferring on its own ``rst_n``. While ``hresetn`` is low, the slave gives OKAY responses with ``ahb_hrdata`` of zero and ignores transfers.
+``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` fall to 0 within three ``clk`` cycles after ``rst_n`` falls, when the synchronized reset arrives, and stay 0 until the core is out of reset. A partner must therefore stop transferring on its own ``rst_n``. While ``hresetn`` is low, the slave gives OKAY responses with ``ahb_hrdata`` of zero and ignores transfers.
 
 A reset of the core alone (``rst_n``) clears the command queue, every stored window and template, the search in progress, the results not yet accepted, the framing errors and the counters. Registers keep their values. After ``rst_n`` rises the core asks for the committed copy, and ``cmd_ready`` stays low until it has arrived. The streams accept beats as soon as their logic is out of reset. The partners of every core port must restart with ``rst_n``: the first beat accepted on each stream after the reset starts a new window or template, the first command accepted is the first CU, and a result beat that was not accepted before the reset is lost.
 

@@ -6,6 +6,7 @@ module cu_sequencer #(
 ) (
   input          clk,
   input          reset,
+  input          reset_early,
   // reserved command bits 63:21 are ignored
   /* verilator lint_off UNUSEDSIGNAL */
   input  [63:0]  cmd_data,
@@ -131,19 +132,24 @@ module cu_sequencer #(
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
-      command_ready <= 1'b0;
     end else begin
       if (command_take)
         queue_write <= queue_write + 2'd1;
       if (present)
         queue_read <= queue_read + 2'd1;
       queue_count <= queue_count_next;
-      command_ready <= (loaded | cfg_valid) & (queue_count_next != 3'd4);
     end
   end
 
-  // the flop clears one edge after reset rises, so reset masks it meanwhile
-  assign cmd_ready = command_ready & !reset;
+  // the port flop clears on the early reset, so it is low from the edge on which reset rises
+  always @(posedge clk) begin
+    if (reset_early)
+      command_ready <= 1'b0;
+    else
+      command_ready <= (loaded | cfg_valid) & (queue_count_next != 3'd4);
+  end
+
+  assign cmd_ready = command_ready;
 
   // window banks
   wire [1:0] list_done = {win_done & win_done_list, win_done & !win_done_list};

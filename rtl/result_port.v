@@ -1,6 +1,7 @@
 module result_port (
   input         clk,
   input         reset,
+  input         reset_early,
   input         in_valid,
   output        in_ready,
   input  [63:0] in_data,
@@ -33,21 +34,25 @@ module result_port (
 
   always @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready <= 1'b0;
     end else begin
-      if (head_free)
-        head_valid <= skid_valid | take;
       skid_valid <= skid_valid_next;
       ready <= !skid_valid_next;
     end
   end
 
-  // the flops clear one edge after reset rises, so reset masks them meanwhile
-  assign in_ready = ready & !reset;
+  // the port flop clears on the early reset, so it is low from the edge on which reset rises
+  always @(posedge clk) begin
+    if (reset_early)
+      head_valid <= 1'b0;
+    else if (head_free)
+      head_valid <= skid_valid | take;
+  end
+
+  assign in_ready = ready;
   assign res_data = head_data;
-  assign res_valid = head_valid & !reset;
+  assign res_valid = head_valid;
   assign accepted = give;
 
 endmodule

@@ -3,6 +3,7 @@ module stream_ingest #(
 ) (
   input          clk,
   input          reset,
+  input          reset_early,
   input          scan_en,
   // sideband bits 127:121 are ignored, and templates ignore the list bit and wr_ready[1]
   /* verilator lint_off UNUSEDSIGNAL */
@@ -58,19 +59,24 @@ module stream_ingest #(
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready <= 1'b0;
       error <= 1'b0;
     end else begin
       if (head_free)
         head_valid <= skid_valid | take;
       skid_valid <= skid_valid_next;
-      ready <= !skid_valid_next;
       error <= pop & (head_last != beat_last);
     end
   end
 
-  // the flop clears one edge after reset rises, so reset masks it meanwhile
-  assign s_tready = ready & !reset;
+  // the port flop clears on the early reset, so it is low from the edge on which reset rises
+  always @(posedge clk) begin
+    if (reset_early)
+      ready <= 1'b0;
+    else
+      ready <= !skid_valid_next;
+  end
+
+  assign s_tready = ready;
   assign framing_error = error;
 
   generate

@@ -41,12 +41,14 @@ module tmr #(
 
   // resets
   wire core_reset;
+  wire core_reset_early;
   wire fabric_reset = !hresetn;
 
   reset_sync u_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .reset (core_reset)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reset_early (core_reset_early),
+    .reset       (core_reset)
   );
 
   // stream ingest
@@ -76,6 +78,7 @@ module tmr #(
   ) u_window_ingest (
     .clk           (clk),
     .reset         (core_reset),
+    .reset_early   (core_reset_early),
     .scan_en       (scan_en),
     .s_tdata       (win_tdata),
     .s_tvalid      (win_tvalid),
@@ -95,6 +98,7 @@ module tmr #(
   ) u_template_ingest (
     .clk           (clk),
     .reset         (core_reset),
+    .reset_early   (core_reset_early),
     .scan_en       (scan_en),
     .s_tdata       (tpl_tdata),
     .s_tvalid      (tpl_tvalid),
@@ -209,6 +213,7 @@ module tmr #(
   ) u_cu_sequencer (
     .clk               (clk),
     .reset             (core_reset),
+    .reset_early       (core_reset_early),
     .cmd_data          (cmd_data),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
@@ -248,15 +253,16 @@ module tmr #(
   );
 
   result_port u_result_port (
-    .clk       (clk),
-    .reset     (core_reset),
-    .in_valid  (result_valid),
-    .in_ready  (result_ready),
-    .in_data   (result_data),
-    .res_data  (res_data),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .accepted  (result_accepted)
+    .clk         (clk),
+    .reset       (core_reset),
+    .reset_early (core_reset_early),
+    .in_valid    (result_valid),
+    .in_ready    (result_ready),
+    .in_data     (result_data),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .accepted    (result_accepted)
   );
 
   // windows and templates
