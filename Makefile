@@ -4,8 +4,13 @@ SHELL := /bin/bash
 include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 .PHONY: help ci signoff-quick
+
+# the checks of every landing
+ci:
+	scripts/ci_steps.sh
 
 help:
 	@echo "targets: cases model-test sim latency fourstate synth floorplan pdn scan place place-check ci signoff"

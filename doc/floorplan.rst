@@ -3,7 +3,7 @@ Floorplan
 
 KARAWANKS-TMR is placed as one flat ASAP7 block of about 229 by 231 um. The eight window SRAMs stand as a wall at the west, the template SRAM sits at the north edge beside the wall, and the engines, the step controller and the compensation unit fill the open area to the east. A 20 by 20 um corner at the north-east is left empty for the SoC's process and temperature monitor. The flow scripts in ``flow/`` build this floorplan from the synthesized netlist, and ``scripts/check_floorplan.tcl`` holds the placed design to it.
 
-All sizes are in micrometres. Figures marked as measured come from the run recorded in ``runs/place-5.rst``, with the RTL of that run.
+All sizes are in micrometres. Measured figures come from the run records in ``runs/``, from place-5 unless another run is named.
 
 Outline
 -------
@@ -67,7 +67,7 @@ Each fakeram7_64x256 has all its signal pins on M4 along one vertical edge and o
      - 182.160
      - east, toward the engines
 
-The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column holds the stream ports' input registers and the row assembly of ``stream_ingest``. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It holds the SRAM address and write registers, the read-data registers, both row aligners and room for the hold buffers that the SRAM inputs need at the fast corner. The aligned rows leave the channel eastward on M6, above the inner column. The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
+The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. So far global placement puts only about 300 cells there, mostly port buffers, and draws the window ingest registers into the channel and the template ingest registers east of the wall (place-6), so the strip can be narrowed when the outline is fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row aligners and the hold buffers that the SRAM inputs need at the fast corner. In place-6 the window store's registers sit in it (mean x 55.7), while global placement put the row aligners just east of the inner column (mean x 107), so the read data crosses the inner column before it is aligned. The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
 
 Under the wall a band 39.6 high (from 2.16 to 41.76) is left for standard cells, which joins the west strip and the channel to the rest of the core. Rows are cut 2 um around each macro.
 
@@ -210,4 +210,6 @@ Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells'
 Timing at placement
 -------------------
 
-After global placement, port buffering, electrical repair and setup repair, the slow corner in functional mode meets 941 ps with scan flops, clock gates, 5% derates, 10% on the SRAMs and 28 ps of uncertainty, but with ideal clocks and estimated wires. SLVT cells are 0.3% of the cells. The accumulate, compare and terminate loop of every engine has positive slack, as ``build/flow/reports/4_place_engines.txt`` lists.
+After global placement, port buffering, electrical repair and setup repair, the slow corner in functional mode is timed with scan flops, clock gates, 5% derates, 10% on the SRAMs and 28 ps of uncertainty, with ideal clocks and estimated wires. The worst endpoint is the output ``res_valid`` at -2.7 ps, whose path runs from the core reset register through the reset's buffer tree to a gate in ``result_port`` and on to the east edge. Every other endpoint has at least 9.7 ps. SLVT cells are 0.3% of the cells.
+
+The accumulate, compare and terminate loop of every engine, taken as the paths that end on its ``accumulator`` and ``stop`` registers, has from 29.9 ps (engine 4) to 197.0 ps (engine 6) of slack, and no exception touches it. ``build/flow/reports/4_place_engines.txt`` lists each engine's worst loop path and its worst path overall.

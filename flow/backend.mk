@@ -1,0 +1,73 @@
+# back end: clock tree, routing, finishing and hand-off views
+# content_stamp, run_logged, FORCE and the front-end variables come from flow/flow.mk, included first
+ifndef content_stamp
+$(error flow/backend.mk needs flow/flow.mk included before it)
+endif
+
+BACKEND_THREADS := 6
+BACKEND_OPENROAD := FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_splash -threads $(BACKEND_THREADS)
+VIEWS_DIR := build/views
+BACKEND_CHECKS := $(FLOW_BUILD)/checks
+
+CTS_INPUTS := $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ROUTE_INPUTS := $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(FLOW_SETUP) $(FUNC_SDC)
+FINISH_INPUTS := $(FLOW_BUILD)/5_route.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
+VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+
+.PHONY: cts route finish views backend-checks check-clocks check-engine-loops check-slvt scan-shift
+
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.gds
+views: $(VIEWS_DIR)/tmr.lef
+
+$(FLOW_BUILD)/5_cts.stamp: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
+	$(call run_logged,$(BACKEND_OPENROAD) flow/cts.tcl,5_cts)
+	@grep "^cts: after repair" $(FLOW_BUILD)/5_cts.log
+	@cat $(FLOW_BUILD)/reports/5_cts_summary.txt
+
+$(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
+	$(call run_logged,$(BACKEND_OPENROAD) flow/route.tcl,5_route)
+	@grep "^route:" $(FLOW_BUILD)/5_route.log
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$(FINISH_INPUTS))
+
+# one run writes the database, DEF, netlist and GDS
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	$(call run_logged,$(BACKEND_OPENROAD) flow/finish.tcl,6_final)
+	@grep "^finish" $(FLOW_BUILD)/6_final.log
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@test -s $@ || { echo "flow: $@ was not written"; exit 1; }
+
+# views: one session for the abstract, one for each corner
+$(VIEWS_DIR)/views.stamp: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(VIEWS_INPUTS))
+
+$(VIEWS_DIR)/tmr.lef: $(VIEWS_DIR)/views.stamp
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=slow $(BACKEND_OPENROAD) flow/views.tcl,7_views_slow)
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=fast $(BACKEND_OPENROAD) flow/views.tcl,7_views_fast)
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl,7_views_abstract)
+	@ls $(VIEWS_DIR)
+
+# the project's own checks on the final layout
+backend-checks: check-clocks check-engine-loops check-slvt scan-shift
+
+check-clocks: $(FLOW_BUILD)/6_final.odb
+	FLOW_BUILD=$(FLOW_BUILD) CHECKS=$(BACKEND_CHECKS) openroad -exit -no_splash -threads $(BACKEND_THREADS) scripts/check_clocks.tcl
+
+check-engine-loops: $(FLOW_BUILD)/6_final.odb
+	FLOW_BUILD=$(FLOW_BUILD) CHECKS=$(BACKEND_CHECKS) openroad -exit -no_splash -threads $(BACKEND_THREADS) scripts/check_engine_loops.tcl
+
+check-slvt: $(FLOW_BUILD)/6_final.odb
+	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_splash scripts/check_slvt.tcl
+
+scan-shift: $(FLOW_BUILD)/6_final.v
+	scripts/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(BACKEND_CHECKS)/scan_shift

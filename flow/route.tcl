@@ -1,0 +1,71 @@
+source flow/setup.tcl
+set threads 6
+set ::clock_tree_built 1
+open_stage $build/5_cts.odb
+set reports $build/reports
+file mkdir $reports
+
+# signals stay on M2 to M7, since M1 holds the cells' pins and the rails, and M8 and M9 carry power only
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_wire_rc -clock -layer M5
+
+# global route
+# an overflow stops the stage here, before detailed routing, with the congested cells in the report
+pin_access
+global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_corners "route: global"
+
+# repair on global-route parasitics, then hold along the scan chains with scan_en at 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -max_utilization 72 -verbose
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_utilization 72 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+check_placement
+estimate_parasitics -global_routing
+report_corners "route: global, repaired"
+
+# antennas
+# the technology LEF of ASAP7 has no antenna rules, so this normally finds nothing
+if {[check_antennas -report_file $reports/5_route_antennas_global.txt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement
+}
+write_guides $build/5_route.guide
+write_db $build/5_grt.odb
+
+# detailed route
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -output_maze $build/5_route_maze.log \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $reports/5_route_antennas.txt
+
+set violations 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set handle [open $reports/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $violations violations after detailed routing"
+
+write_db $build/5_route.odb

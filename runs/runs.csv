@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-1,2026-12-25,uncommitted,place,-59.7,-34738.8,-12.5,-,-,13162.2,102836
+synth-adders,2026-12-25,uncommitted,synth,205.0,0.0,-,-,-,13152.8,113014
+synth-adders-tree,2026-12-25,uncommitted,synth,151.6,0.0,-,-,-,13169.3,113445
+place-2,2026-12-25,uncommitted,place,9.7,0.0,-11.5,-,-,14353.9,113447
+place-3,2026-12-25,uncommitted,place,9.8,0.0,-11.7,-,-,14883.3,118550
+place-4,2026-12-25,uncommitted,place,0.0,0.0,-11.3,-,-,14887.2,118571
+place-5,2026-12-25,uncommitted,place,-2.7,-2.7,-11.3,-,-,14879.2,118541
+place-6,2026-12-25,uncommitted,place,9.0,0.0,-11.3,-,-,14439.0,114321
+place-7,2026-12-25,uncommitted,place,-2.5,-8.3,-11.9,-,-,14673.7,117115

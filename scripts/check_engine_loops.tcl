@@ -1,0 +1,156 @@
+source flow/setup.tcl
+set threads 6
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6_final.odb"}]
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "$build/checks"}]
+set sdc [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/tmr_func.sdc"}]
+foreach file [list $database $sdc] {
+  if {![file exists $file]} {
+    error "check_engine_loops: $file is missing"
+  }
+}
+file mkdir $checks
+set_thread_count $threads
+
+# slow corner alone, functional mode, extracted parasitics
+source $platform/liberty_suppressions.tcl
+foreach lib [concat [kit_libraries SS $repair_flavours] [list $sram_lib]] {
+  read_liberty $lib
+}
+read_db $database
+set_layers
+set ::clock_tree_built 1
+read_sdc $sdc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+set failures 0
+proc fault {message} {
+  global failures
+  puts "check_engine_loops: $message"
+  incr failures
+}
+
+# loop registers
+# the accumulator and the stop flag close the loop inside each engine; the best cost that
+# the compare reads is the step's center cost, held for the whole step in the step controller
+set engines [dict create]
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  if {[regexp {^gen_engine\[(\d+)\]\.u_cost_engine\.(accumulator|stop|\w*best\w*)(\[\d+\])?\$} $name -> index kind]} {
+    set kind [expr {[string match *best* $kind] ? "best" : $kind}]
+    dict lappend engines $index $kind $register
+  } elseif {[regexp {^u_step_controller\.gen_machine\[\d+\]\.center_cost} $name]} {
+    dict lappend engines shared best $register
+  }
+}
+if {[llength [dict keys $engines]] <= 1} {
+  error "check_engine_loops: no engine registers found"
+}
+
+proc pins_of {registers pin} {
+  set pins {}
+  foreach register $registers {
+    lappend pins {*}[get_pins -of_objects $register -filter "name == $pin"]
+  }
+  return $pins
+}
+
+# a path counts only as a plain single-cycle register check, free of any exception
+set period [get_property [get_clocks clk] period]
+proc plain {path_end} {
+  global period
+  if {![$path_end is_check] || [$path_end is_path_delay] || [$path_end is_output_delay]
+      || [$path_end is_data_check] || [$path_end is_gated_clock]} {
+    return 0
+  }
+  set edge [sta::time_sta_ui [[$path_end target_clk_edge] time]]
+  return [expr {abs($edge - $period) < 0.01}]
+}
+
+# constrained paths from and to a group of pins, the worst one for each endpoint
+set report [open $checks/engine_loops.txt w]
+puts $report [format "%-7s %-18s %6s %9s  %s" engine paths count "slack ps" "worst path"]
+proc judge {engine label paths} {
+  global report
+  if {[llength $paths] == 0} {
+    fault "engine $engine: no $label path"
+    puts $report [format "%-7s %-18s %6d %9s" $engine $label 0 none]
+    return
+  }
+  set worst ""
+  foreach path_end $paths {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set ends "[get_full_name [[[$path_end path] start_path] pin]] -> [get_full_name [$path_end pin]]"
+    if {![plain $path_end]} {
+      fault "engine $engine: $ends is not a plain single-cycle check"
+    }
+    if {$slack <= 0.0} {
+      fault [format "engine %s: %s has a slack of %.1f ps" $engine $ends $slack]
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $ends]
+    }
+  }
+  puts $report [format "%-7s %-18s %6d %9.1f  %s" $engine $label [llength $paths] {*}$worst]
+}
+
+proc paths {args} {
+  return [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+}
+
+set shared_best [expr {[dict exists $engines shared] ? [dict get [dict get $engines shared] best] : {}}]
+foreach engine [lsort -integer [lsearch -all -inline -not [dict keys $engines] shared]] {
+  set kinds [dict get $engines $engine]
+  foreach kind {accumulator stop} {
+    if {![dict exists $kinds $kind]} {
+      fault "engine $engine: no $kind register"
+    }
+  }
+  if {$failures > 0} continue
+  set accumulator [dict get $kinds accumulator]
+  set stop [dict get $kinds stop]
+  set best [concat $shared_best [expr {[dict exists $kinds best] ? [dict get $kinds best] : {}}]]
+  if {[llength $best] == 0} {
+    fault "engine $engine: no best-cost register"
+    continue
+  }
+  set loop_ends [pins_of [concat $accumulator $stop] D]
+
+  judge $engine "accumulate" [paths -from [pins_of $accumulator CLK] -to $loop_ends]
+  judge $engine "compare" [paths -from [pins_of $best CLK] -to $loop_ends]
+  judge $engine "into the loop" [paths -to $loop_ends]
+  judge $engine "out of the loop" [paths -from [pins_of $accumulator CLK]]
+  if {[dict exists $kinds best]} {
+    judge $engine "to the best cost" [paths -to [pins_of [dict get $kinds best] D]]
+  }
+
+  # every loop register has a constrained path of its own at its data pin and clock pin
+  foreach pin $loop_ends {
+    if {[llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+      fault "engine $engine: no constrained path to [get_full_name $pin]"
+    }
+  }
+  foreach pin [pins_of $accumulator CLK] {
+    if {[llength [find_timing_paths -from $pin -path_delay max]] == 0} {
+      fault "engine $engine: no constrained path from [get_full_name $pin]"
+    }
+  }
+}
+close $report
+puts [exec cat $checks/engine_loops.txt]
+
+# no exception of the constraints names a loop register
+set written $checks/engine_loops.sdc
+write_sdc $written
+set handle [open $written]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*set_(false_path|multicycle_path|max_delay|min_delay|disable_timing|case_analysis)} $line]
+      && [regexp {u_cost_engine|center_cost} $line]} {
+    fault "an exception names a loop register: [string range $line 0 160]"
+  }
+}
+close $handle
+
+if {$failures > 0} {
+  error "check_engine_loops: FAIL, $failures faults"
+}
+puts "check_engine_loops: PASS"

@@ -1,0 +1,580 @@
+source flow/setup.tcl
+
+# constraints of one mode, in a session of their own because OpenSTA cannot remove the
+# constraints of one mode before the next is read
+if {[info exists ::env(CHECK_SDC)]} {
+  # every name and pattern in an SDC query must match something
+  proc strict_query {real args} {
+    set options {}
+    set patterns {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      if {$word in {-of_objects -filter -hsc}} {
+        lappend options $word [lindex $args [incr i]]
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    if {"-of_objects" ni $options} {
+      foreach pattern $patterns {
+        if {[llength [$real {*}$options $pattern]] == 0} {
+          error "'[string range $real 5 end] $pattern' matches nothing"
+        }
+      }
+    }
+    set found [$real {*}$args]
+    if {[llength $found] == 0} {
+      error "'[string range $real 5 end] $args' matches nothing"
+    }
+    return $found
+  }
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command real_$command
+    interp alias {} $command {} strict_query real_$command
+  }
+
+  set sdc $::env(CHECK_SDC)
+  read_corners
+  read_db $::env(DATABASE)
+  if {[catch {read_sdc $sdc} message]} {
+    puts "FAIL $sdc: $message"
+    exit 1
+  }
+  set report [file tempfile report_file]
+  close $report
+  check_setup -verbose > $report_file
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  file delete $report_file
+  set warnings [regexp -all -line {^Warning} $text]
+  if {$warnings > 0} {
+    puts "FAIL $sdc: check_setup gives $warnings warnings"
+    puts $text
+    exit 1
+  }
+  puts "ok   $sdc: every endpoint constrained, check_setup clean"
+  exit 0
+}
+
+set placed [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/4_place.odb"}]
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "$build/2_floorplan.odb"}]
+foreach file [list $placed $floorplan] {
+  if {![file exists $file]} {
+    error "check_floorplan: $file is missing"
+  }
+}
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+proc box {object} {
+  return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
+}
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+proc contains {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx1 && $ay1 <= $by1 && $ax2 >= $bx2 && $ay2 >= $by2}]
+}
+proc microns {value} {
+  global micron
+  return [expr {double($value) / $micron}]
+}
+
+# starting utilization, from the floorplan before scan and repair
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $floorplan
+set start_block [[$start_db getChip] getBlock]
+set micron [$start_block getDbUnitsPerMicron]
+set start_area 0.0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} continue
+  set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$start_block getCoreArea]
+set start [expr {100 * $start_area / ([microns [$core dx]] * [microns [$core dy]])}]
+if {$start < 52.0 || $start > 56.0} {
+  fail [format "starting utilization %.1f%% (54%% planned)" $start]
+} else {
+  pass [format "starting utilization %.1f%%" $start]
+}
+
+# placed design
+read_corners
+read_db $placed
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# planted faults
+# with PLANT_FAULTS set, the check runs on a copy in memory that breaks each kind of rule once,
+# so that its own test can see every part fail: the template SRAM turned and moved into the
+# keep-out, a result pin moved to the south edge, a tap without VDD, a broken scan chain, an SDC
+# name that matches nothing and an SDC that leaves the command inputs without a budget
+set planted [info exists ::env(PLANT_FAULTS)]
+if {$planted} {
+  foreach inst [$block getInsts] {
+    if {[string match *template_queue*u_macro [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient R0
+      set die_box [$block getDieArea]
+      $inst setLocation [expr {[$die_box xMax] - 30 * $micron}] [expr {[$die_box yMax] - 30 * $micron}]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set pin [lindex [[$block findBTerm res_valid] getBPins] 0]
+  set shape [lindex [$pin getBoxes] 0]
+  set layer [$shape getTechLayer]
+  odb::dbBox_destroy $shape
+  odb::dbBox_create $pin $layer 100000 0 100024 84
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      [$inst findITerm VDD] disconnect
+      break
+    }
+  }
+  set first [lindex [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] 0]
+  $first disconnect
+  file mkdir $build/faults
+  set handle [open sdc/tmr_func.sdc]
+  set text [read $handle]
+  close $handle
+  set handle [open $build/faults/unmatched.sdc w]
+  puts $handle $text
+  puts $handle "set_false_path -from \[get_ports cmd_strobe\]"
+  close $handle
+  set handle [open $build/faults/open.sdc w]
+  puts $handle [join [lsearch -all -inline -not [split $text "\n"] "*cmd_data*"] "\n"]
+  close $handle
+  set ::env(SDC_FILES) [list $build/faults/unmatched.sdc $build/faults/open.sdc]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+# outline
+set ratio [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+if {$ratio > 1.25} {
+  fail [format "outline %.2f x %.2f um, aspect %.3f above 1.25" $die_width $die_height $ratio]
+} else {
+  pass [format "outline %.2f x %.2f um, aspect %.3f" $die_width $die_height $ratio]
+}
+if {[microns [$core dy]] < 195.0} {
+  fail [format "core height %.2f um, under 195" [microns [$core dy]]]
+} else {
+  pass [format "core height %.2f um" [microns [$core dy]]]
+}
+
+# placed utilization
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+if {$utilization > 72.0} {
+  fail [format "placed utilization %.1f%%, above 72%%" $utilization]
+} else {
+  pass [format "placed utilization %.1f%%" $utilization]
+}
+
+# keep-out at the north-east corner
+set keepout [list [expr {[$die xMax] - 20 * $micron}] [expr {[$die yMax] - 20 * $micron}] [$die xMax] [$die yMax]]
+set core_box [box $core]
+set covered 0
+foreach blockage [$block getBlockages] {
+  if {[contains [box [$blockage getBBox]] [list {*}[lrange $keepout 0 1] [$core xMax] [$core yMax]]]} {
+    set covered 1
+  }
+}
+if {!$covered} {
+  fail "keep-out has no placement blockage"
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  if {[contains [box [$obstruction getBBox]] $keepout]} {
+    lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+    fail "keep-out is open on [$layer getName]"
+    set covered 0
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [box [$inst getBBox]] $keepout]} {
+    lappend intruders "cell [$inst getName]"
+  }
+}
+foreach row [$block getRows] {
+  if {[overlaps [box [$row getBBox]] $keepout]} {
+    lappend intruders "row [$row getName]"
+  }
+}
+foreach net [$block getNets] {
+  foreach special [$net getSWires] {
+    foreach wire [$special getWires] {
+      if {[overlaps [box $wire] $keepout]} {
+        lappend intruders "[$net getName] shape at [box $wire]"
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      if {[overlaps [box $shape] $keepout]} {
+        lappend intruders "pin [$bterm getName] at [box $shape]"
+      }
+    }
+  }
+}
+if {[llength $intruders] > 0} {
+  fail "keep-out holds [llength $intruders] objects: [lrange $intruders 0 4]"
+} elseif {$covered} {
+  pass "keep-out 20 x 20 um blocked for placement, routing and the grid"
+}
+
+# pin sides
+proc side_of {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] == [$die xMin]} {return west}
+  if {[$box xMax] == [$die xMax]} {return east}
+  if {[$box yMin] == [$die yMin]} {return south}
+  if {[$box yMax] == [$die yMax]} {return north}
+  return inside
+}
+set wanted {
+  win_* west tpl_* west res_* east cmd_* south ahb_* south hresetn south
+  clk south hclk south rst_n south scan_* south
+}
+set misplaced 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_pins
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern place} $wanted {
+    if {[string match $pattern $name]} {
+      set side $place
+      break
+    }
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    fail "pin $name is not placed"
+    incr misplaced
+    continue
+  }
+  if {$side eq "" || [side_of $bterm] ne $side} {
+    fail "pin $name is on the [side_of $bterm] side, wanted '$side'"
+    incr misplaced
+  }
+  if {$side eq "east" && [[[lindex [$bterm getBPins] 0] getBBox] yMax] > [lindex $keepout 1]} {
+    fail "pin $name lies beside the keep-out"
+    incr misplaced
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > 7} {
+        fail "pin $name is on [[$box getTechLayer] getName], above M7"
+        incr misplaced
+      }
+    }
+  }
+}
+if {$misplaced == 0} {
+  pass "$signal_pins signal pins on their sides"
+}
+
+# macros
+set window {}
+set template {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[string match *window_store*u_macro [$inst getName]]} {
+    lappend window $inst
+  } elseif {[string match *template_queue*u_macro [$inst getName]]} {
+    lappend template $inst
+  } else {
+    fail "macro [$inst getName] has no place in the floorplan"
+  }
+}
+if {[llength $window] != 8 || [llength $template] != 1} {
+  fail "found [llength $window] window and [llength $template] template SRAMs, wanted 8 and 1"
+}
+set macros [concat $window $template]
+set illegal 0
+foreach inst $macros {
+  set place [box [$inst getBBox]]
+  if {![contains $core_box $place]} {
+    fail "macro [$inst getName] lies outside the core"
+    incr illegal
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+    incr illegal
+  }
+  if {[lindex $place 1] % 48 != 0} {
+    fail "macro [$inst getName] is off the M4 track grid"
+    incr illegal
+  }
+  if {[overlaps $place $keepout]} {
+    fail "macro [$inst getName] overlaps the keep-out"
+    incr illegal
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $place [box [$other getBBox]]]} {
+      fail "macro [$inst getName] overlaps [$other getName]"
+      incr illegal
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "macro [$inst getName] pin [[$iterm getMTerm] getName] has no supply"
+      incr illegal
+    }
+  }
+}
+if {$illegal == 0} {
+  pass "[llength $macros] macros inside the core, fixed, on track and apart"
+}
+
+# wall: outer column mirrored with pins east, inner column with pins west, the channel between
+set outer {}
+set inner {}
+foreach inst $window {
+  switch [$inst getOrient] {
+    MY {lappend outer $inst}
+    R0 {lappend inner $inst}
+    default {fail "window SRAM [$inst getName] is [$inst getOrient]"}
+  }
+}
+if {[llength $outer] == 4 && [llength $inner] == 4} {
+  set outer_right [tcl::mathfunc::max {*}[lmap inst $outer {[$inst getBBox] xMax}]]
+  set inner_left [tcl::mathfunc::min {*}[lmap inst $inner {[$inst getBBox] xMin}]]
+  set columns [lsort -unique [concat [lmap inst $outer {[$inst getBBox] xMin}] [lmap inst $inner {[$inst getBBox] xMin}]]]
+  set channel [microns [expr {$inner_left - $outer_right}]]
+  if {[llength $columns] != 2 || $channel < 23.0 || $channel > 27.0} {
+    fail [format "wall: %d column positions, channel %.2f um (about 25 wanted)" [llength $columns] $channel]
+  } else {
+    pass [format "wall of two columns, outer mirrored, channel %.2f um" $channel]
+  }
+} else {
+  fail "wall has [llength $outer] mirrored and [llength $inner] upright SRAMs, wanted 4 and 4"
+}
+foreach inst $template {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "MY" || [$core yMax] - [$box yMax] > 0.5 * $micron
+      || ([llength $inner] > 0 && [$box xMin] < [[[lindex $inner 0] getBBox] xMax])} {
+    fail "template SRAM is [$inst getOrient] at [microns [$box xMin]], [microns [$box yMin]], wanted MY at the north edge east of the wall"
+  } else {
+    pass "template SRAM at the north edge, pins east"
+  }
+}
+
+# supplies
+set unconnected 0
+set crossed 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [$iterm getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      incr unconnected
+    } elseif {[[$iterm getNet] getSigType] ne $kind} {
+      incr crossed
+    }
+  }
+}
+if {$unconnected > 0 || $crossed > 0} {
+  fail "$unconnected supply pins unconnected and $crossed on a net of the other kind"
+} else {
+  pass "every supply pin on a supply net of its kind"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "grid of $net: $message"
+  }
+  set layers {}
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  if {[lsort -unique $layers] ne "M9"} {
+    fail "$net pins on [lsort -unique $layers], wanted M9"
+  } else {
+    pass "$net grid connected, pins on M9"
+  }
+}
+
+# routing layers, as the flow left them in the database
+if {[$block getMaxRoutingLayer] != 7} {
+  fail "signal routing reaches level [$block getMaxRoutingLayer]"
+} else {
+  pass "signal routing from level [$block getMinRoutingLayer] to M7"
+}
+set high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach special [$net getSWires] {
+    incr high
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        incr high
+      }
+    }
+  }
+}
+if {$high > 0} {
+  fail "$high signal shapes above M7 or special"
+}
+
+# legal placement
+if {[catch {check_placement} message]} {
+  fail "placement: $message"
+} else {
+  pass "placement legal"
+}
+
+# scan chains
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return unknown
+}
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set flops $inst 0
+  }
+}
+
+# nets that a net reaches through repair buffers
+proc buffered {net} {
+  set found [list $net]
+  for {set i 0} {$i < [llength $found]} {incr i} {
+    foreach iterm [[lindex $found $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $found} {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+set chained 0
+for {set index 0} {$index < 9} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set out [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ends 0
+  while {$net ne "NULL"} {
+    set nets [buffered $net]
+    set ends [expr {$out in $nets}]
+    set next ""
+    foreach reached $nets {
+      foreach iterm [$reached getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    if {$next eq ""} break
+    if {![dict exists $flops $next] || [dict get $flops $next]} {
+      fail "chain $index runs into [$next getName] twice or through a non-scan cell"
+      break
+    }
+    dict set flops $next 1
+    lappend clocks [clock_port [[$next findITerm CLK] getNet]]
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  set clocks [lsort -unique $clocks]
+  set clock [expr {$index < 8 ? "clk" : "hclk"}]
+  if {$length == 0 || !$ends} {
+    fail "chain $index does not reach scan_out\[$index\] ($length flops)"
+  } elseif {$length > 1250} {
+    fail "chain $index has $length flops, above 1250"
+  } elseif {$clocks ne $clock} {
+    fail "chain $index is clocked by $clocks, wanted $clock"
+  } elseif {[string match *first_stage* [$last getName]]} {
+    fail "chain $index ends on the synchronizer stage [$last getName]"
+  } else {
+    pass "chain $index: $length flops on $clock"
+  }
+  incr chained $length
+}
+if {$chained != [dict size $flops]} {
+  fail "[expr {[dict size $flops] - $chained}] scan flops are on no chain"
+}
+
+# constraints in both modes
+# constraints of each mode
+set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : {sdc/tmr_func.sdc sdc/tmr_shift.sdc}}]
+foreach sdc $sdc_files {
+  if {![file exists $sdc]} {
+    error "check_floorplan: $sdc is missing"
+  }
+  catch {exec env CHECK_SDC=$sdc DATABASE=$placed openroad -exit -no_splash -threads $threads [info script] 2>@1} output
+  set verdicts [regexp -all -inline -line {^(?:ok|FAIL) .*$} $output]
+  if {[llength $verdicts] == 0} {
+    fail "$sdc: the constraint check did not run"
+    puts $output
+  }
+  foreach line $verdicts {
+    if {[string match FAIL* $line]} {
+      fail [string range $line 5 end]
+      puts [join [lrange [split $output "\n"] end-40 end] "\n"]
+    } else {
+      puts $line
+    }
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all passed"
