@@ -98,3 +98,26 @@ Findings on the interface
      - Choosing ``ENGINES`` by cell count could select four engines, which miss the throughput limit, and the outline would then be sized for the smaller netlist.
      - ``ENGINES`` stays at 8. A smaller even value is allowed only if the workload run measures at most 320 cycles per CU with it, checked before the outline is sized.
      - Bench run ``workload``; the cell counts of the first synthesis in the run records.
+
+Findings from the first runs
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S5
+     - low
+     - Eight core chains of at most 1,250 flops hold 10,000 flops, but the full design has 11,696 flops on ``clk``, so each chain holds about 1,462.
+     - None yet. Either the flop count falls by 1,700 or the scan port count rises, which changes the pin list. The miss is listed as open.
+     - ``make place-check`` (chain lengths), listed in ``signoff/pending``.
+   * - S6
+     - medium
+     - The core reset's buffer tree reached the four handshake outputs through an AND gate after each port flop, and ``res_valid`` missed its 425 ps budget by 2.7 ps at placement.
+     - A third reset synchronizer stage clears the port flops one edge ahead, so every output is a plain flop output.
+     - Placement timing of the output ports; bench runs ``reset_core`` and ``reset_both``.

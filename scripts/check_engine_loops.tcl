@@ -37,12 +37,12 @@ foreach register [all_registers -cells] {
   set name [get_full_name $register]
   if {[regexp {^gen_engine\[(\d+)\]\.u_cost_engine\.(accumulator|stop|\w*best\w*)(\[\d+\])?\$} $name -> index kind]} {
     set kind [expr {[string match *best* $kind] ? "best" : $kind}]
-    dict lappend engines $index $kind $register
+    dict lappend engines "$index $kind" $register
   } elseif {[regexp {^u_step_controller\.gen_machine\[\d+\]\.center_cost} $name]} {
-    dict lappend engines shared best $register
+    dict lappend engines "shared best" $register
   }
 }
-if {[llength [dict keys $engines]] <= 1} {
+if {[llength [lsearch -all -inline -not [dict keys $engines] "shared *"]] == 0} {
   error "check_engine_loops: no engine registers found"
 }
 
@@ -54,16 +54,20 @@ proc pins_of {registers pin} {
   return $pins
 }
 
-# a path counts only as a plain single-cycle register check, free of any exception
+# a path counts only as a register check or an output budget, free of any exception; a
+# multicycle path would move its required time by whole periods past the capture latency
 set period [get_property [get_clocks clk] period]
 proc plain {path_end} {
   global period
-  if {![$path_end is_check] || [$path_end is_path_delay] || [$path_end is_output_delay]
-      || [$path_end is_data_check] || [$path_end is_gated_clock]} {
+  if {[$path_end is_output_delay]} {
+    return 1
+  }
+  if {![$path_end is_check] || [$path_end is_path_delay] || [$path_end is_data_check] || [$path_end is_gated_clock]} {
     return 0
   }
-  set edge [sta::time_sta_ui [[$path_end target_clk_edge] time]]
-  return [expr {abs($edge - $period) < 0.01}]
+  set required [sta::time_sta_ui [$path_end data_required_time]]
+  set latency [sta::time_sta_ui [$path_end target_clk_delay]]
+  return [expr {abs($required - $latency - $period) < $period / 2}]
 }
 
 # constrained paths from and to a group of pins, the worst one for each endpoint
@@ -97,30 +101,36 @@ proc paths {args} {
   return [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -endpoint_path_count 1]
 }
 
-set shared_best [expr {[dict exists $engines shared] ? [dict get [dict get $engines shared] best] : {}}]
-foreach engine [lsort -integer [lsearch -all -inline -not [dict keys $engines] shared]] {
-  set kinds [dict get $engines $engine]
+set shared_best [expr {[dict exists $engines "shared best"] ? [dict get $engines "shared best"] : {}}]
+set indices [lsort -unique -integer [lmap key [lsearch -all -inline -not [dict keys $engines] "shared *"] {lindex $key 0}]]
+foreach engine $indices {
+  set registers [dict create]
+  foreach kind {accumulator stop best} {
+    dict set registers $kind [expr {[dict exists $engines "$engine $kind"] ? [dict get $engines "$engine $kind"] : {}}]
+  }
+  set missing 0
   foreach kind {accumulator stop} {
-    if {![dict exists $kinds $kind]} {
+    if {[llength [dict get $registers $kind]] == 0} {
       fault "engine $engine: no $kind register"
+      set missing 1
     }
   }
-  if {$failures > 0} continue
-  set accumulator [dict get $kinds accumulator]
-  set stop [dict get $kinds stop]
-  set best [concat $shared_best [expr {[dict exists $kinds best] ? [dict get $kinds best] : {}}]]
+  set best [concat $shared_best [dict get $registers best]]
   if {[llength $best] == 0} {
     fault "engine $engine: no best-cost register"
-    continue
+    set missing 1
   }
+  if {$missing} continue
+  set accumulator [dict get $registers accumulator]
+  set stop [dict get $registers stop]
   set loop_ends [pins_of [concat $accumulator $stop] D]
 
   judge $engine "accumulate" [paths -from [pins_of $accumulator CLK] -to $loop_ends]
   judge $engine "compare" [paths -from [pins_of $best CLK] -to $loop_ends]
   judge $engine "into the loop" [paths -to $loop_ends]
   judge $engine "out of the loop" [paths -from [pins_of $accumulator CLK]]
-  if {[dict exists $kinds best]} {
-    judge $engine "to the best cost" [paths -to [pins_of [dict get $kinds best] D]]
+  if {[llength [dict get $registers best]] > 0} {
+    judge $engine "to the best cost" [paths -to [pins_of [dict get $registers best] D]]
   }
 
   # every loop register has a constrained path of its own at its data pin and clock pin
@@ -142,7 +152,7 @@ puts [exec cat $checks/engine_loops.txt]
 set written $checks/engine_loops.sdc
 write_sdc $written
 set handle [open $written]
-foreach line [split [read $handle] "\n"] {
+foreach line [split [regsub -all {\\\n\s*} [read $handle] " "] "\n"] {
   if {[regexp {^\s*set_(false_path|multicycle_path|max_delay|min_delay|disable_timing|case_analysis)} $line]
       && [regexp {u_cost_engine|center_cost} $line]} {
     fault "an exception names a loop register: [string range $line 0 160]"

@@ -1,0 +1,60 @@
+# KARAWANKS-TMR
+
+KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with illumination compensation. For each luma coding unit of 8x8 to 16x16 samples it refines the signaled merge vector of each active reference list by a diamond and cross search within ±8 samples, costing each offset by the sum of absolute differences over an L-shaped template, mean-removed when the CU's illumination compensation flag is set. Its results equal those of the reference model in `model/` bit for bit. The block is a flat ASAP7 macro, `tmr`, with eight cost engines and nine `fakeram7_64x256` SRAMs, built for a 1.0625 GHz core clock.
+
+![Placed layout](doc/layout.png)
+
+The picture shows the placed design of run place-6: the wall of eight window SRAMs at the west, the template SRAM at the north edge and the north-east keep-out.
+
+**Status: not signed off.** The design is synthesized at full size and placed on its floorplan with the core clock met at the slow corner. Clock tree synthesis has been run. Routing, the GDS and the whole sign-off run are still open, and every item that the sign-off command cannot pass yet is listed in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 941 ps, setup slack ≥ 0 | placed: worst setup slack +9.0 ps (ideal clock, estimated wires) | place-6 |
+| hold at SS and FF | ≥ 0 | placed: -11.3 ps before hold repair | place-6 |
+| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | bench run `workload` |
+| step latency | ≤ 10 cycles | 10 on every step of every run | `make latency` |
+| engines | 4 to 8, 8 planned | 8 | |
+| outline | near square, ≤ 1.25:1 | 228.96 x 231.12 um die, 1.009 | place-6 |
+| starting utilization | 54% | 54.0% | place-6 |
+| SLVT share | ≤ 32% of cells | 0.5% placed | place-6 |
+| placed cells | 100,000 planned, ≤ 150,000 synthesized | 114,321 placed | place-6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off mutant check |
+| coverage | 90% of lines and branches | 99.85%, 99.68% | sign-off coverage check |
+| static IR drop | ≤ 3% per rail | not measured yet | |
+| DRC, LVS | clean | not run yet | |
+
+## Building and testing
+
+The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Every build writes under `build/`.
+
+The test command of every landing is
+
+    make ci
+
+It runs the model's self-test, checks that the generated cases are reproducible, runs the sign-off command's lock, design, bench, coverage and mutant checks, the step-latency and four-state simulations with their self-tests, the flow through placement with the floorplan check, and the sign-off command's early check on the placed database. It ends with a line giving the number of steps passed and failed.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make sim` | builds the bench with Verilator and runs every run |
+| `make latency` | the step-latency check on every run without backpressure |
+| `make fourstate` | the four-state Icarus simulation after reset |
+| `make synth floorplan pdn scan place` | the flow stages, each saving its database |
+| `make cts route finish views` | the back-end stages and the hand-off views |
+
+## Documents
+
+- `doc/specification.rst`: algorithm, arithmetic, search and throughput workload
+- `doc/interface.rst`: ports, stream, command, result and register formats, resets and ordering rules
+- `doc/microarchitecture.rst`: units, pass schedule and the step loop
+- `doc/crossings.rst`: clock domains, crossings and resets
+- `doc/floorplan.rst`: outline, macros, pins and power grid
+- `doc/verification.rst`: the test plan
+- `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/integration.rst`: what the parent level must provide
+- `runs/`: the table of runs and the records of those that decided something
