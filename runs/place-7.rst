@@ -34,3 +34,5 @@ The self-test runs the floorplan check on a copy of this database, held in memor
     place-check-selftest: pass, the check failed on every planted fault
 
 Each mode's constraints are now checked in an OpenROAD session of their own, because OpenSTA cannot remove one mode's constraints before the next is read. The check also stops with an error when a database or an SDC file is missing.
+
+The continuous-integration trial of commit efa8adb, in a fresh clone, synthesized a netlist identical to this run's and placed it with the same figures (place-8 in the table).

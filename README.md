@@ -4,7 +4,7 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run place-6: the wall of eight window SRAMs at the west, the template SRAM at the north edge and the north-east keep-out.
+The picture shows the placement density of run place-7: the wall of eight window SRAMs at the west, the template SRAM at the north edge and the north-east keep-out.
 
 **Status: not signed off.** The design is synthesized at full size and placed on its floorplan with the core clock met at the slow corner. Clock tree synthesis has been run. Routing, the GDS and the whole sign-off run are still open, and every item that the sign-off command cannot pass yet is listed in `signoff/pending`.
 
@@ -12,17 +12,19 @@ The picture shows the placed design of run place-6: the wall of eight window SRA
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 941 ps, setup slack ≥ 0 | placed: worst setup slack +9.0 ps (ideal clock, estimated wires) | place-6 |
-| hold at SS and FF | ≥ 0 | placed: -11.3 ps before hold repair | place-6 |
-| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | bench run `workload` |
-| step latency | ≤ 10 cycles | 10 on every step of every run | `make latency` |
-| engines | 4 to 8, 8 planned | 8 | |
-| outline | near square, ≤ 1.25:1 | 228.96 x 231.12 um die, 1.009 | place-6 |
-| starting utilization | 54% | 54.0% | place-6 |
-| SLVT share | ≤ 32% of cells | 0.5% placed | place-6 |
-| placed cells | 100,000 planned, ≤ 150,000 synthesized | 114,321 placed | place-6 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off mutant check |
-| coverage | 90% of lines and branches | 99.85%, 99.68% | sign-off coverage check |
+| core clock, SS 0.63 V 100 C, 5% OCV | 941 ps, setup slack ≥ 0 | placed: -2.5 ps at one counter bit (goal at placement: -47 ps or better); after the clock tree and repair at global route: +5.1 ps | place-8 at efa8adb; global route on an earlier placement (runs/route_global.rst) |
+| hold at SS and FF | ≥ 0 | after repair at global route: +11.7 ps slow, +9.7 ps fast | runs/route_global.rst |
+| engine loops (accumulate, compare, terminate) | positive slack, no exception | 94.7 to 226.5 ps placed | place-8 |
+| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | bench run `workload` at a6fa834 |
+| step latency | ≤ 10 cycles | 10 on every step of every run | `make latency` at a6fa834 |
+| engines | 4 to 8, 8 planned | 8 (6 measure 326 cycles per CU, 4 measure 388) | |
+| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um, core 223.34 x 226.80, 1.015 | place-8 |
+| starting utilization | 54% | 54.0% | place-8 |
+| SLVT share | ≤ 32% of cells | 0.9% placed | place-8 |
+| cells | 100,000 planned, ≤ 150,000 synthesized | 115,148 synthesized, 117,115 placed | place-8 |
+| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,250 flops each | 1,461 to 1,464 on `clk`, 483 on `hclk` (open) | place-8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off mutant check at a6fa834 |
+| coverage | 90% of lines and branches | 99.85%, 99.69% | sign-off coverage check at a6fa834 |
 | static IR drop | ≤ 3% per rail | not measured yet | |
 | DRC, LVS | clean | not run yet | |
 
