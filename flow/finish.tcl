@@ -12,8 +12,15 @@ global_connect
 
 # final checks
 check_placement -verbose
-if {![grt::have_routes] && ![design_is_routed]} {
-  error "finish: the design is not routed"
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "finish: $unrouted signal nets have no wire"
 }
 set antennas [check_antennas -report_file $reports/6_final_antennas.txt]
 puts "finish: $antennas antenna violations"

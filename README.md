@@ -6,7 +6,7 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the placement density of run place-7: the wall of eight window SRAMs at the west, the template SRAM at the north edge and the north-east keep-out.
 
-**Status: not signed off.** The design is synthesized at full size and placed on its floorplan with the core clock met at the slow corner. Clock tree synthesis has been run. Routing, the GDS and the whole sign-off run are still open, and every item that the sign-off command cannot pass yet is listed in `signoff/pending`.
+**Status: not signed off.** The design is synthesized at full size and placed on its floorplan with the core clock met at the slow corner. Clock tree synthesis and global routing have been run on an earlier placement, and a first detailed route was stopped after its first pass (runs/route_detail.rst). Routing, the GDS and the whole sign-off run are still open, and every item that the sign-off command cannot pass yet is listed in `signoff/pending`.
 
 ## Targets and results
 
