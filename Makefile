@@ -13,7 +13,7 @@ ci:
 	scripts/ci_steps.sh
 
 help:
-	@echo "targets: cases model-test sim latency fourstate synth floorplan pdn scan place place-check ci signoff"
+	@echo "targets: cases model-test sim latency fourstate synth floorplan pdn scan place place-check cts route finish views ci"
 
 signoff-quick:
 	signoff run signoff/tmr.toml --only lock,design,bench
