@@ -6,14 +6,18 @@ include model/model.mk
 -include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: help ci signoff-quick
+.PHONY: help ci signoff signoff-quick
 
 # the checks of every landing
 ci:
 	scripts/ci_steps.sh
 
+# the whole sign-off from a clean checkout: layout to GDS, views, the sign-off command and the project's checks
+signoff:
+	scripts/signoff_steps.sh
+
 help:
-	@echo "targets: cases model-test sim latency fourstate synth floorplan pdn scan place place-check cts route finish views ci"
+	@echo "targets: cases model-test sim latency fourstate synth floorplan pdn scan place place-check cts route finish views final-check backend-checks signoff ci"
 
 signoff-quick:
 	signoff run signoff/tmr.toml --only lock,design,bench

@@ -36,7 +36,7 @@ The outline is sized once from the first synthesis of the full design and is fix
    * - utilization of the synthesized netlist
      - 54.0%
 
-A column of four SRAMs is 4 x 46.8 = 187.2 tall, so the core must be at least 195 high. The square core derived above is higher than that. Had it been lower, the core would have been made 195 high and at least 195 / 1.25 = 156 wide, and utilization would have dropped below 54%.
+A column of four SRAMs is 4 x 46.8 + 3 x 0.96 = 190.08 tall, so the core must be at least 195 high. The square core derived above is higher than that. Had it been lower, the core would have been made 195 high and at least 195 / 1.25 = 156 wide, and utilization would have dropped below 54%.
 
 Macros
 ------
@@ -67,7 +67,7 @@ Each fakeram7_64x256 has all its signal pins on M4 along one vertical edge and o
      - 182.160
      - east, toward the engines
 
-The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. So far global placement puts only about 300 cells there, mostly port buffers, and draws the window ingest registers into the channel and the template ingest registers east of the wall (place-6), so the strip can be narrowed when the outline is fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row aligners and the hold buffers that the SRAM inputs need at the fast corner. In place-6 the window store's registers sit in it (mean x 55.7), while global placement put the row aligners just east of the inner column (mean x 107), so the read data crosses the inner column before it is aligned. The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
+The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. So far global placement puts only about 300 cells there, mostly port buffers, and draws the window ingest registers into the channel and the template ingest registers east of the wall (place-6), so the strip can be narrowed when the outline is fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row aligners and the hold buffers that the SRAM inputs need at the fast corner. In place-6 the window store's registers sit in it (mean x 55.7), while global placement put the row aligners just east of the inner column (mean x 107), so the read data crosses the inner column before it is aligned. The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. The SRAMs of a column stand 0.96 apart, also a multiple of 0.048: the lowest read-data pin of the macro lies only 0.048 above its south edge, and with the macros abutted the router could not keep that pin's M4 wire far enough from the macro below (the last markers of route-detail-1). Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
 
 Under the wall a band 39.6 high (from 2.16 to 41.76) is left for standard cells, which joins the west strip and the channel to the rest of the core. Rows are cut 2 um around each macro.
 

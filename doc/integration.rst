@@ -56,3 +56,8 @@ Keep-out and layers
 -------------------
 
 A 20 x 20 um area at the north-east corner of the block is empty on every layer and is reserved for the SoC's process and temperature monitor. Signals use M1 to M7. M8 and M9 carry only the power grid, and the supply pins are on M9.
+
+Power
+-----
+
+The block's supply pins are its M9 straps: 1.6 um wide, VDD and VSS alternating, one pair every 21.6 um across the die, running north to south. The parent grid must join every strap, with a connection point at least every 43.2 um along it. The block's static IR-drop figure is computed with exactly these points as its sources: the first at 21.6 um from the strap's south end and then every 43.2 um, 55 points on each net (``scripts/power_sources.tcl`` prints them from the power grid). A sparser connection raises the drop inside the block above the signed-off figure. Below M9 the block carries its own mesh (M8 every 21.6 um, M7 every 10.8 um, M5 and M6 every 5.4 um) down to the M1 and M2 rails.

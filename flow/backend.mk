@@ -4,7 +4,7 @@ ifndef content_stamp
 $(error flow/backend.mk needs flow/flow.mk included before it)
 endif
 
-BACKEND_THREADS := 6
+BACKEND_THREADS := 8
 BACKEND_OPENROAD := FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_splash -threads $(BACKEND_THREADS)
 VIEWS_DIR := build/views
 BACKEND_CHECKS := $(FLOW_BUILD)/checks
@@ -14,7 +14,7 @@ ROUTE_INPUTS := $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(FLOW_SETUP) $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_BUILD)/5_route.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: cts route finish views backend-checks check-clocks check-engine-loops check-slvt scan-shift
+.PHONY: cts route finish views final-check backend-checks check-clocks check-engine-loops check-slvt scan-shift
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -58,6 +58,10 @@ $(VIEWS_DIR)/tmr.lef: $(VIEWS_DIR)/views.stamp
 	@ls $(VIEWS_DIR)
 
 # the project's own checks on the final layout
+# the floorplan check of the placed design, run again on the routed one
+final-check: $(FLOW_BUILD)/6_final.odb
+	DATABASE=$(FLOW_BUILD)/6_final.odb $(BACKEND_OPENROAD) scripts/check_floorplan.tcl
+
 backend-checks: check-clocks check-engine-loops check-slvt scan-shift
 
 check-clocks: $(FLOW_BUILD)/6_final.odb

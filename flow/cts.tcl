@@ -1,5 +1,4 @@
 source flow/setup.tcl
-set threads 6
 open_stage $build/4_place.odb
 
 # clock wires are estimated on M5, the layer that the trunks use, in place of the platform's 51 ohm/um

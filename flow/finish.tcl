@@ -1,5 +1,4 @@
 source flow/setup.tcl
-set threads 6
 set ::clock_tree_built 1
 open_stage $build/5_route.odb
 set reports $build/reports

@@ -88,13 +88,16 @@ if {[llength [dict get $columns 0]] != 4 || [llength [dict get $columns 1]] != 4
 # the west strip holds the stream ports' registers, and the channel the SRAM pins' registers
 set strip 10.8
 set channel 25.056
+# stacked SRAMs stand 0.96 apart: the lowest read-data pin lies 0.048 above a macro's south edge,
+# and with the macros abutted its wire broke the M4 spacing to the macro below (route-detail-1)
+set stack_gap 0.96
 set wall_top [snap_down [expr {$core_top - $sram_height}] 0.048]
 set outer_x [snap_up [expr {$core_left + $strip}] $pitch]
 set inner_x [snap_up [expr {$outer_x + $sram_width + $channel}] $pitch]
 foreach list {0 1} x [list $outer_x $inner_x] orientation {MY R0} {
   foreach entry [lsort -integer -index 0 [dict get $columns $list]] {
     lassign $entry slot name
-    set y [expr {$wall_top - $slot * $sram_height}]
+    set y [expr {$wall_top - $slot * ($sram_height + $stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   }
 }

@@ -1,5 +1,4 @@
 source flow/setup.tcl
-set threads 6
 set ::clock_tree_built 1
 open_stage $build/5_cts.odb
 set reports $build/reports
@@ -54,10 +53,13 @@ write_guides $build/5_route.guide
 write_db $build/5_grt.odb
 
 # detailed route
+# route-detail-1 reached 9 markers by its 21st pass and spent two more hours on them without change,
+# so the router stops after 25 passes and what is left goes to the ECO stage
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
   -output_maze $build/5_route_maze.log \
   -drc_report_iter_step 10 \
+  -droute_end_iter 25 \
   -verbose 1
 check_antennas -report_file $reports/5_route_antennas.txt
 

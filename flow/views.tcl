@@ -1,5 +1,4 @@
 source flow/setup.tcl
-set threads 6
 set ::clock_tree_built 1
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 set view $::env(VIEW)

@@ -9,4 +9,4 @@ place-5,2026-12-25,uncommitted,place,-2.7,-2.7,-11.3,-,-,14879.2,118541
 place-6,2026-12-25,uncommitted,place,9.0,0.0,-11.3,-,-,14439.0,114321
 place-7,2026-12-25,uncommitted,place,-2.5,-8.3,-11.9,-,-,14673.7,117115
 place-8,2026-12-25,efa8adb,place,-2.5,-8.3,-11.9,-,-,14673.7,117115
-route-detail-1,2026-12-25,uncommitted,route,-,-,-,0,42657 (first pass),-,120548
+route-detail-1,2026-12-25,uncommitted,route,-,-,-,0,9 (after pass 21; stopped at pass 53),-,120548
