@@ -46,6 +46,28 @@ scheme = "qualified"
 from = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
 reason = "snapshot held stable from capture until the acknowledge returns; taken only on the synchronized request"
 
+
+# inputs that the interface document names as ignored
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "command bits 63:21 are reserved and ignored (interface, commands)"
+
+[[allow]]
+what = "unread_input"
+names = ["win_tdata[121]", "win_tdata[122]", "win_tdata[123]", "win_tdata[124]", "win_tdata[125]", "win_tdata[126]", "win_tdata[127]", "tpl_tdata[120]", "tpl_tdata[121]", "tpl_tdata[122]", "tpl_tdata[123]", "tpl_tdata[124]", "tpl_tdata[125]", "tpl_tdata[126]", "tpl_tdata[127]"]
+reason = "sideband bits of a beat other than the window's list bit 120 are ignored (interface, windows and templates)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a bit in 15:12 or 31:28: the distance table words hold 12-bit entries in bits 11:0 and 27:16 (interface, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only HTRANS bit 1 matters: IDLE and BUSY are both no transfer, NONSEQ and SEQ both a transfer, since every transfer completes in one cycle (interface, registers)"
+
 # the parent grid meets each M9 strap every 43.2 um along it (integration notes, power);
 # the two source lists are printed by scripts/power_sources.tcl from the power grid
 [power]
