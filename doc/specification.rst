@@ -74,3 +74,24 @@ Throughput workload
 ~~~~~~~~~~~~~~~~~~~
 
 The workload run sends 16x16 CUs, three in four bi-predicted and one in four with IC, on smooth synthetic content whose true offsets are uniform within ±3, from a fixed seed. Streams are always valid and results always ready. The bench prints ``FIGURE cycles_per_cu N``, the cycles from the first command accepted to the last result accepted over the number of CUs, and the mean number of diamond steps per list, read from ``STEP_COUNT``. The specification's limit is 320 cycles per CU with eight engines.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a6fa834, the last commit that changed ``rtl/``. The flow derives the outline from the synthesized netlist at a starting utilization of 54%, and for the frozen RTL it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 227.66 x 231.12 um, 52,618 um² (0.0526 mm²)
+   * - core
+     - 223.34 x 226.80 um, 50,654 um²
+   * - aspect ratio
+     - 1.015
+   * - starting utilization
+     - 54.0% (13,336.7 um² of cells and 14,004.9 um² of SRAMs)
+
+The floorplan check holds every later placement to this outline. From now on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and a change that alters the outline needs the outline above changed with it.

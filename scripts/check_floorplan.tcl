@@ -191,6 +191,16 @@ if {$ratio > 1.25} {
 } else {
   pass [format "outline %.2f x %.2f um, aspect %.3f" $die_width $die_height $ratio]
 }
+# the outline frozen with the RTL (specification, RTL freeze)
+set frozen {227.66 231.12}
+if {$planted} {
+  set frozen {228.66 231.12}
+}
+if {[format "%.2f %.2f" $die_width $die_height] ne [format "%.2f %.2f" {*}$frozen]} {
+  fail [format "outline %.2f x %.2f um differs from the frozen %.2f x %.2f um" $die_width $die_height {*}$frozen]
+} else {
+  pass [format "outline equals the frozen outline"]
+}
 if {[microns [$core dy]] < 195.0} {
   fail [format "core height %.2f um, under 195" [microns [$core dy]]]
 } else {
