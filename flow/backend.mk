@@ -11,13 +11,15 @@ BACKEND_CHECKS := $(FLOW_BUILD)/checks
 
 CTS_INPUTS := $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(FLOW_SETUP) $(FUNC_SDC)
-FINISH_INPUTS := $(FLOW_BUILD)/5_route.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
-VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl $(FLOW_SETUP) $(FUNC_SDC)
+FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
+VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: cts route finish views final-check backend-checks check-clocks check-engine-loops check-slvt scan-shift
+.PHONY: cts route eco finish views final-check backend-checks backend-checks-selftest check-clocks check-engine-loops check-slvt scan-shift
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS_DIR)/tmr.lef
 
@@ -36,7 +38,18 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 	$(call run_logged,$(BACKEND_OPENROAD) flow/route.tcl,5_route)
 	@grep "^route:" $(FLOW_BUILD)/5_route.log
 
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
+	@test -s $@ || { echo "flow: $@ was not written"; exit 1; }
+
+# the router's leftover markers and the last timing misses, mended on the routed database
+$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp
+	$(call run_logged,$(BACKEND_OPENROAD) flow/eco.tcl,5_eco)
+	@grep "^eco:" $(FLOW_BUILD)/5_eco.log
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_eco.odb FORCE
 	$(call content_stamp,$(FINISH_INPUTS))
 
 # one run writes the database, DEF, netlist and GDS
@@ -63,6 +76,10 @@ final-check: $(FLOW_BUILD)/6_final.odb
 	DATABASE=$(FLOW_BUILD)/6_final.odb $(BACKEND_OPENROAD) scripts/check_floorplan.tcl
 
 backend-checks: check-clocks check-engine-loops check-slvt scan-shift
+
+# each of the three timing and cell checks must fail on its bad inputs
+backend-checks-selftest: $(FLOW_BUILD)/6_final.odb
+	FLOW_BUILD=$(FLOW_BUILD) CHECKS=$(BACKEND_CHECKS) THREADS=$(BACKEND_THREADS) scripts/check_selftest.sh
 
 check-clocks: $(FLOW_BUILD)/6_final.odb
 	FLOW_BUILD=$(FLOW_BUILD) CHECKS=$(BACKEND_CHECKS) openroad -exit -no_splash -threads $(BACKEND_THREADS) scripts/check_clocks.tcl

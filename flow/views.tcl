@@ -10,10 +10,11 @@ if {$view eq "abstract"} {
   read_db $build/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/tmr.lef
   file copy -force $build/6_final.v $views/tmr.v
+  file copy -force $build/6_final.gds $views/tmr.gds
   foreach mode {func shift} {
     file copy -force sdc/tmr_$mode.sdc $views/tmr_$mode.sdc
   }
-  puts "views: abstract, netlist and constraints in $views"
+  puts "views: abstract, layout, netlist and constraints in $views"
 } else {
   # timing views
   # each corner is written in a session of its own, since with both loaded the fast view took the

@@ -5,41 +5,58 @@ set spef $checks/clocks.spef
 set modes {func shift}
 set corners {slow fast}
 
+# wires come from extraction of the routed layout, or from the placement estimate of the
+# clock-tree stage for a database that is not yet routed
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
+if {$parasitics ni {extracted placement}} {
+  error "check_clocks: PARASITICS must be extracted or placement, not $parasitics"
+}
+
 # the constraints of each mode; a copy can be named for a test of this script
 proc mode_sdc {mode} {
   set variable SDC_[string toupper $mode]
   return [expr {[info exists ::env($variable)] ? $::env($variable) : "sdc/tmr_$mode.sdc"}]
 }
 
-# first session: extract once, then one session for each mode and corner, as sign-off reads them
-if {![info exists ::env(CLOCK_MODE)]} {
+# one session for each step, since a session reads one corner's libraries
+proc session {step log} {
+  global database checks parasitics
+  set status [catch {
+    exec env CLOCK_STEP=$step DATABASE=$database CHECKS=$checks PARASITICS=$parasitics \
+      openroad -exit -no_splash -threads 1 scripts/check_clocks.tcl > $log 2>@1
+  }]
+  set handle [open $log]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set passed 0
+  foreach line $lines {
+    if {[regexp {^(check_clocks|Error)} $line]} {
+      puts $line
+    }
+    if {$line eq "check_clocks $step: pass"} {
+      set passed 1
+    }
+  }
+  return [expr {!$status && $passed}]
+}
+
+if {![info exists ::env(CLOCK_STEP)]} {
   foreach file [concat [list $database] [lmap mode $modes {mode_sdc $mode}]] {
     if {![file exists $file]} {
       error "check_clocks: $file is missing"
     }
   }
   file mkdir $checks
-  read_db $database
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  file delete $spef
+  if {$parasitics eq "extracted" && ![session extract $checks/clocks_extract.txt]} {
+    error "check_clocks: FAIL, no parasitics, see $checks/clocks_extract.txt"
+  }
 
   set failed {}
   foreach mode $modes {
     foreach corner $corners {
-      set log $checks/clocks_${mode}_$corner.txt
-      set status [catch {
-        exec env CLOCK_MODE=$mode CLOCK_CORNER=$corner DATABASE=$database CHECKS=$checks \
-          openroad -exit -no_splash -threads 1 scripts/check_clocks.tcl > $log 2>@1
-      }]
-      set handle [open $log]
-      foreach line [split [read $handle] "\n"] {
-        if {[string match "check_clocks*" $line]} {
-          puts $line
-        }
-      }
-      close $handle
-      if {$status} {
-        lappend failed "$mode/$corner"
+      if {![session "$mode $corner" $checks/clocks_${mode}_$corner.txt]} {
+        lappend failed "$mode $corner"
       }
     }
   }
@@ -47,14 +64,27 @@ if {![info exists ::env(CLOCK_MODE)]} {
     error "check_clocks: FAIL in [join $failed {, }], see $checks/clocks_*.txt"
   }
   puts "check_clocks: PASS"
+} elseif {$::env(CLOCK_STEP) eq "extract"} {
+  # extraction once for every session
+  set label "check_clocks extract"
+  read_db $database
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "$label: nothing was extracted, so the database has no routed wires"
+  }
+  puts "$label: pass"
 } else {
-  set mode $::env(CLOCK_MODE)
-  set corner $::env(CLOCK_CORNER)
-  set label "check_clocks $mode $corner"
+  set step $::env(CLOCK_STEP)
+  set label "check_clocks $step"
 
+  lassign $step mode corner
+  if {$mode ni $modes || $corner ni $corners} {
+    error "$label: no such mode and corner"
+  }
   source $platform/liberty_suppressions.tcl
   foreach lib [concat [kit_libraries [dict get {slow SS fast FF} $corner] $repair_flavours] [list $sram_lib]] {
-    read_liberty $lib
+    read_liberty [timer_view $lib]
   }
   read_db $database
   set_layers
@@ -70,6 +100,9 @@ if {![info exists ::env(CLOCK_MODE)]} {
           set value $word
         }
       }
+      if {$value eq ""} {
+        error "check_clocks: no value in set_max_transition $args"
+      }
       foreach clock [lindex $args end] {
         dict set ::clock_slew_limits [get_name $clock] $value
       }
@@ -78,13 +111,35 @@ if {![info exists ::env(CLOCK_MODE)]} {
   }
   set ::clock_tree_built 1
   read_sdc [mode_sdc $mode]
-  read_spef $spef
+
+  if {$parasitics eq "extracted"} {
+    read_spef $spef
+  } else {
+    # clock wires on M5, as the clock-tree stage estimates them
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+
+  # drivers without parasitics
+  set annotation $checks/clocks_${mode}_${corner}_annotation.txt
+  report_parasitic_annotation -report_unannotated > $annotation
+  set handle [open $annotation]
+  set unannotated [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] || $line eq ""} continue
+    if {![regexp {^ (\S+)$} $line -> pin]} {
+      error "$label: unparsed line in $annotation: $line"
+    }
+    dict set unannotated $pin 1
+  }
+  close $handle
 
   set failures 0
   set clocks [all_clocks]
   if {[llength $clocks] == 0} {
     error "$label: the constraints define no clock"
   }
+  set summary {}
   foreach clock $clocks {
     set name [get_name $clock]
     set limit [expr {[dict exists $::clock_slew_limits $name] ? [dict get $::clock_slew_limits $name] : ""}]
@@ -101,6 +156,7 @@ if {![info exists ::env(CLOCK_MODE)]} {
       }
       lappend nets [get_nets [[$bterm getNet] getName]]
     }
+    set drivers [lmap source [get_property $clock sources] {get_full_name $source}]
     set seen [dict create]
     while {[llength $nets] > 0} {
       set net [lindex $nets 0]
@@ -115,9 +171,15 @@ if {![info exists ::env(CLOCK_MODE)]} {
         if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
           foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             lappend tree $output
-            lappend nets {*}[get_nets -quiet -of_objects $output]
+            # the tree builder's dummy loads drive no net
+            foreach next [get_nets -quiet -of_objects $output] {
+              if {$next ne "NULL"} {
+                lappend nets $next
+                lappend drivers [get_full_name $output]
+              }
+            }
           }
-        } elseif {[get_property $pin is_clock]} {
+        } elseif {[get_property $pin is_register_clock]} {
           lappend sinks $pin
         } else {
           puts "$label: $name reaches [get_full_name $pin] of a $master, not a clock pin"
@@ -128,6 +190,25 @@ if {![info exists ::env(CLOCK_MODE)]} {
     if {[llength $sinks] == 0} {
       error "$label: $name reaches no clock pin"
     }
+    foreach driver $drivers {
+      if {[dict exists $unannotated $driver]} {
+        puts "$label: the net of $driver has no parasitics"
+        incr failures
+      }
+    }
+
+    # every register that the timer clocks by it is a sink of the tree
+    set reached [dict create]
+    foreach pin $sinks {
+      dict set reached [get_full_name $pin] 1
+    }
+    set registers [all_registers -clock_pins -clock $name]
+    foreach pin $registers {
+      if {![dict exists $reached [get_full_name $pin]]} {
+        puts "$label: [get_full_name $pin] is clocked by $name but was not reached through the tree"
+        incr failures
+      }
+    }
 
     # slew at every pin
     set worst 0.0
@@ -135,23 +216,29 @@ if {![info exists ::env(CLOCK_MODE)]} {
     set over 0
     foreach pin $tree {
       set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        puts "$label: [get_full_name $pin] has no slew"
+        incr failures
+        continue
+      }
       if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
       }
       if {$limit ne "" && $slew > $limit} {
-        puts [format "$label: %s slew %.1f ps over the limit of %s ps" [get_full_name $pin] $slew $limit]
-        incr over
+        if {[incr over] <= 10} {
+          puts [format "$label: %s slew %.1f ps over the limit of %s ps" [get_full_name $pin] $slew $limit]
+        }
       }
     }
     incr failures $over
 
-    # insertion delay and spread at the registers and SRAMs
+    # insertion delay and its spread over the registers and SRAMs
     set late {}
     set early {}
     foreach pin $sinks {
       set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || $arrival <= 0.0} {
+      if {![string is double -strict $arrival] || $arrival <= 0.0} {
         puts "$label: [get_full_name $pin] has no propagated clock arrival"
         incr failures
         continue
@@ -162,16 +249,37 @@ if {![info exists ::env(CLOCK_MODE)]} {
     if {[llength $late] == 0} {
       error "$label: $name has no propagated arrival at any clock pin"
     }
-    set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-    set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
     set late_min [tcl::mathfunc::min {*}$late]
     set late_max [tcl::mathfunc::max {*}$late]
-    puts [format "$label: %s, %d tree pins, %d clock pins, insertion late %.1f to %.1f (mean %.1f) ps, early mean %.1f ps, spread %.1f ps, slew worst %.1f ps at %s, limit %s" \
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+    puts [format "$label: %s, %d tree pins, %d clock pins, insertion %.1f to %.1f ps (mean %.1f, early mean %.1f), skew %.1f ps, slew worst %.1f ps at %s, limit %s" \
       $name [llength $tree] [llength $sinks] $late_min $late_max $late_mean $early_mean \
       [expr {$late_max - $late_min}] $worst $worst_pin [expr {$limit eq "" ? "none in the SDC" : "$limit ps"}]]
+    if {$over > 0} {
+      puts "$label: $name has $over tree pins over the slew limit"
+    }
   }
-  report_clock_skew -setup -digits 1
-  report_clock_skew -hold -digits 1
+
+  # the timer's skew between launch and capture, with uncertainty and the clock gates' checks
+  set skew_report $checks/clocks_${mode}_${corner}_skew.txt
+  report_clock_skew -setup -digits 1 > $skew_report
+  report_clock_skew -hold -digits 1 >> $skew_report
+  set handle [open $skew_report]
+  set clock ""
+  set found 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} continue
+    if {[regexp {^\s*(-?[\d.]+) (setup|hold) skew$} $line -> value check]} {
+      puts "$label: $clock $check skew of the timer $value ps"
+      incr found
+    }
+  }
+  close $handle
+  if {$found == 0} {
+    error "$label: no skew in $skew_report"
+  }
+
   if {$failures > 0} {
     error "$label: FAIL, $failures faults"
   }

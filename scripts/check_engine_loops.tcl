@@ -1,5 +1,4 @@
 source flow/setup.tcl
-set threads 6
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6_final.odb"}]
 set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "$build/checks"}]
 set sdc [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "sdc/tmr_func.sdc"}]
@@ -8,19 +7,53 @@ foreach file [list $database $sdc] {
     error "check_engine_loops: $file is missing"
   }
 }
-file mkdir $checks
-set_thread_count $threads
 
-# slow corner alone, functional mode, extracted parasitics
+# wires come from extraction of the routed layout, or from the placement estimate of the
+# clock-tree stage for a database that is not yet routed
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
+if {$parasitics ni {extracted placement}} {
+  error "check_engine_loops: PARASITICS must be extracted or placement, not $parasitics"
+}
+file mkdir $checks
+
+# slow corner alone, functional mode
 source $platform/liberty_suppressions.tcl
 foreach lib [concat [kit_libraries SS $repair_flavours] [list $sram_lib]] {
-  read_liberty $lib
+  read_liberty [timer_view $lib]
 }
 read_db $database
 set_layers
 set ::clock_tree_built 1
 read_sdc $sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$parasitics eq "extracted"} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed == 0} {
+    error "check_engine_loops: $database has no routed wires to extract"
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# drivers without parasitics
+set annotation $checks/engine_loops_annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set handle [open $annotation]
+set unannotated [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] || $line eq ""} continue
+  if {![regexp {^ (\S+)$} $line -> pin]} {
+    error "check_engine_loops: unparsed line in $annotation: $line"
+  }
+  dict set unannotated $pin 1
+}
+close $handle
 
 set failures 0
 proc fault {message} {
@@ -33,8 +66,12 @@ proc fault {message} {
 # the accumulator and the stop flag close the loop inside each engine; the best cost that
 # the compare reads is the step's center cost, held for the whole step in the step controller
 set engines [dict create]
+set indices {}
 foreach register [all_registers -cells] {
   set name [get_full_name $register]
+  if {[regexp {^gen_engine\[(\d+)\]\.} $name -> index]} {
+    lappend indices $index
+  }
   if {[regexp {^gen_engine\[(\d+)\]\.u_cost_engine\.(accumulator|stop|\w*best\w*)(\[\d+\])?\$} $name -> index kind]} {
     set kind [expr {[string match *best* $kind] ? "best" : $kind}]
     dict lappend engines "$index $kind" $register
@@ -42,7 +79,8 @@ foreach register [all_registers -cells] {
     dict lappend engines "shared best" $register
   }
 }
-if {[llength [lsearch -all -inline -not [dict keys $engines] "shared *"]] == 0} {
+set indices [lsort -unique -integer $indices]
+if {[llength $indices] == 0} {
   error "check_engine_loops: no engine registers found"
 }
 
@@ -73,8 +111,9 @@ proc plain {path_end} {
 # constrained paths from and to a group of pins, the worst one for each endpoint
 set report [open $checks/engine_loops.txt w]
 puts $report [format "%-7s %-18s %6s %9s  %s" engine paths count "slack ps" "worst path"]
+set worst_of_kind [dict create]
 proc judge {engine label paths} {
-  global report
+  global report worst_of_kind unannotated
   if {[llength $paths] == 0} {
     fault "engine $engine: no $label path"
     puts $report [format "%-7s %-18s %6d %9s" $engine $label 0 none]
@@ -90,11 +129,19 @@ proc judge {engine label paths} {
     if {$slack <= 0.0} {
       fault [format "engine %s: %s has a slack of %.1f ps" $engine $ends $slack]
     }
+    foreach pin [[$path_end path] pins] {
+      if {[dict exists $unannotated [get_full_name $pin]]} {
+        fault "engine $engine: $ends is timed without the parasitics of [get_full_name $pin]"
+      }
+    }
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set worst [list $slack $ends]
     }
   }
   puts $report [format "%-7s %-18s %6d %9.1f  %s" $engine $label [llength $paths] {*}$worst]
+  if {![dict exists $worst_of_kind $label] || [lindex $worst 0] < [lindex [dict get $worst_of_kind $label] 0]} {
+    dict set worst_of_kind $label [concat $worst [list $engine]]
+  }
 }
 
 proc paths {args} {
@@ -102,7 +149,6 @@ proc paths {args} {
 }
 
 set shared_best [expr {[dict exists $engines "shared best"] ? [dict get $engines "shared best"] : {}}]
-set indices [lsort -unique -integer [lmap key [lsearch -all -inline -not [dict keys $engines] "shared *"] {lindex $key 0}]]
 foreach engine $indices {
   set registers [dict create]
   foreach kind {accumulator stop best} {
@@ -127,6 +173,7 @@ foreach engine $indices {
 
   judge $engine "accumulate" [paths -from [pins_of $accumulator CLK] -to $loop_ends]
   judge $engine "compare" [paths -from [pins_of $best CLK] -to $loop_ends]
+  judge $engine "terminate" [paths -from [pins_of $stop CLK] -to $loop_ends]
   judge $engine "into the loop" [paths -to $loop_ends]
   judge $engine "out of the loop" [paths -from [pins_of $accumulator CLK]]
   if {[llength [dict get $registers best]] > 0} {
@@ -146,7 +193,18 @@ foreach engine $indices {
   }
 }
 close $report
-puts [exec cat $checks/engine_loops.txt]
+
+# one line at a time, since the tool's output mangles long strings
+set handle [open $checks/engine_loops.txt]
+foreach line [split [string trimright [read $handle]] "\n"] {
+  puts $line
+}
+close $handle
+puts "check_engine_loops: [llength $indices] engines"
+dict for {label worst} $worst_of_kind {
+  lassign $worst slack ends engine
+  puts [format "check_engine_loops: %s worst slack %.1f ps, engine %s, %s" $label $slack $engine $ends]
+}
 
 # no exception of the constraints names a loop register
 set written $checks/engine_loops.sdc

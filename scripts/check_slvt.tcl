@@ -1,6 +1,9 @@
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6_final.odb"}]
 set limit [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 32.0}]
+if {![string is double -strict $limit] || $limit < 0.0 || $limit > 100.0} {
+  error "check_slvt: SLVT_LIMIT_PCT must be a percentage, not $limit"
+}
 if {![file exists $database]} {
   error "check_slvt: $database is missing"
 }

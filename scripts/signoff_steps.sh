@@ -45,6 +45,7 @@ step final-check-selftest make place-check-selftest
 step clocks make check-clocks
 step engine-loops make check-engine-loops
 step slvt make check-slvt
+step backend-checks-selftest make backend-checks-selftest
 step scan-shift make scan-shift
 step latency make latency
 step latency-selftest make latency-selftest
