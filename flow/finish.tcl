@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $build/5_route.odb
+open_stage $build/5_eco.odb
 set reports $build/reports
 file mkdir $reports
 

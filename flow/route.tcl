@@ -72,3 +72,10 @@ if {[file exists $reports/5_route_drc.rpt]} {
 puts "route: $violations violations after detailed routing"
 
 write_db $build/5_route.odb
+
+# extracted parasitics for the ECO stage, written after the database, since extraction drops
+# the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+report_corners "route: detailed, extracted"
+
