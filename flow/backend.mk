@@ -15,7 +15,7 @@ ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl 
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: cts route eco finish views final-check backend-checks backend-checks-selftest check-clocks check-engine-loops check-slvt scan-shift
+.PHONY: cts route eco finish views final-check backend-checks backend-checks-selftest scan-shift-selftest check-clocks check-engine-loops check-slvt scan-shift
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -92,3 +92,7 @@ check-slvt: $(FLOW_BUILD)/6_final.odb
 
 scan-shift: $(FLOW_BUILD)/6_final.v
 	scripts/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(BACKEND_CHECKS)/scan_shift
+
+# the shift check must fail on a missing or cut netlist, a missing kit and four broken chains
+scan-shift-selftest: $(FLOW_BUILD)/6_final.v
+	scripts/scan_shift/selftest.sh $(FLOW_BUILD)/6_final.v $(BACKEND_CHECKS)/scan_shift_selftest

@@ -41,6 +41,9 @@ proc marker_nets {report} {
 
 # timing on the routed stage's extracted parasitics, as sign-off reads them; extracting here
 # would drop the router's patches from the database that this stage writes
+# nets that the repair changes are estimated from placement, since this session has no global
+# routes for the rebuffering moves to follow
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
@@ -61,7 +64,11 @@ if {$worst >= 0 && [llength $markers] == 0} {
   set_global_routing_layer_adjustment M2-M7 0.1
   global_route -start_incremental
   if {$worst < 0} {
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -max_utilization 72 -verbose
+    # sizing and threshold swaps only: rebuffering needs the global routes of every net and
+    # stops with RSZ-0074 on a routed database read back
+    repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,swap" -skip_buffering -skip_gate_cloning \
+      -max_utilization 72 -verbose
+    repair_timing -hold -hold_margin 5 -max_utilization 72 -verbose
     set_case_analysis 1 [get_ports scan_en]
     repair_timing -hold -hold_margin 5 -max_utilization 72 -verbose
     set_case_analysis 0 [get_ports scan_en]

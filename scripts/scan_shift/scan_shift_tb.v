@@ -3,15 +3,15 @@
 module scan_shift_tb;
 
   localparam CHAINS = 9;
-  localparam LIMIT = 4096;
-  localparam WINDOW = 512;
+  localparam LIMIT = 16384;
+  localparam MARGIN = 64;
 
-  reg              clk = 1'b0;
-  reg              hclk = 1'b0;
+  reg               clk = 1'b0;
+  reg               hclk = 1'b0;
   reg  [CHAINS-1:0] scan_in = {CHAINS{1'bx}};
   wire [CHAINS-1:0] scan_out;
 
-  // functional inputs are held idle; in shift mode every flop takes its scan input
+  // functional inputs are held idle, since in shift mode every flop takes its scan input
   tmr dut (
     .clk           (clk),
     .rst_n         (1'b1),
@@ -46,80 +46,102 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // both clocks at the shift period of 10 ns
+  // both clocks at the 10 ns shift period
   always #5 clk = ~clk;
   always #5 hclk = ~hclk;
 
   reg     [CHAINS-1:0] sent     [0:LIMIT-1];
   reg     [CHAINS-1:0] received [0:LIMIT-1];
-  integer              first_known [0:CHAINS-1];
-  integer              cycles;
+  integer              length   [0:CHAINS-1];
   integer              seed;
   integer              flops;
+  integer              cycles;
   integer              cycle;
   integer              chain;
-  integer              length;
-  integer              inverted;
+  integer              longest;
+  integer              unknown;
+  integer              expected;
   integer              errors;
   integer              total;
   integer              failures;
 
-  // scan_out is read before each falling edge changes scan_in, so a bit sent in cycle t is
-  // seen in cycle t + L on a chain of L flops. Every flop and scan_in start unknown, so the
-  // first known bit at a scan output gives the chain's length.
+  // Every flop and scan_in start unknown, and scan_out is sampled 1 ns before the rising edge.
+  // A bit sent in cycle t then shows in cycle t + L on a chain of L flops, so the first known
+  // bit at a scan output gives the length of its chain, and a chain without flops gives 0.
   initial begin
+    failures = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("flops=%d", flops))
-      flops = -1;
+    if (!$value$plusargs("flops=%d", flops)) begin
+      $display("scan_shift: FAIL, no flop count given");
+      $finish;
+    end
     for (chain = 0; chain < CHAINS; chain = chain + 1)
-      first_known[chain] = -1;
-    cycles = LIMIT;
-    for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+      length[chain] = -1;
+
+    // shift until every chain is known, then unload twice the longest chain
+    // A chain still unknown after as many cycles as the netlist has flops is broken. The
+    // known chains give no tighter bound, since a faulty chain can share flops with another.
+    cycles = flops + 1;
+    cycle = 0;
+    while (cycle < cycles && cycle < LIMIT) begin
       @(negedge clk);
-      received[cycle] = scan_out;
-      sent[cycle] = $random(seed);
+      // each bit toggles in one cycle of four on average, which keeps the functional logic
+      // quieter and the simulation about twice as fast as with fully random bits
+      if (cycle == 0)
+        sent[cycle] = $random(seed);
+      else
+        sent[cycle] = sent[cycle - 1] ^ ($random(seed) & $random(seed));
       scan_in = sent[cycle];
-      length = 0;
+      #4;
+      received[cycle] = scan_out;
+      longest = 0;
+      unknown = 0;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        if (first_known[chain] < 0 && scan_out[chain] !== 1'bx)
-          first_known[chain] = cycle;
-        if (first_known[chain] < 0)
-          length = -1;
-        else if (length >= 0 && first_known[chain] > length)
-          length = first_known[chain];
+        if (length[chain] < 0 && scan_out[chain] !== 1'bx)
+          length[chain] = cycle;
+        if (length[chain] < 0)
+          unknown = unknown + 1;
+        if (length[chain] > longest)
+          longest = length[chain];
       end
-      if (length > 0 && length + WINDOW < cycles)
-        cycles = length + WINDOW;
+      if (unknown == 0)
+        cycles = 2 * longest + MARGIN;
+      cycle = cycle + 1;
+    end
+    if (cycles > LIMIT) begin
+      $display("scan_shift: FAIL, %0d cycles needed, the testbench holds %0d", cycles, LIMIT);
+      $finish;
     end
 
+    // compare every chain bit by bit, each flop inverting
     total = 0;
-    failures = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      length = first_known[chain];
-      if (length <= 0) begin
-        $display("scan_shift: chain %0d never shifts a known bit out", chain);
+      if (length[chain] <= 0) begin
+        $display("scan_shift: chain %0d on %0s, %0s", chain, chain < 8 ? "clk" : "hclk",
+                 length[chain] < 0 ? "no known bit at scan_out" : "no flops");
         failures = failures + 1;
       end else begin
-        inverted = received[length][chain] ^ sent[0][chain];
         errors = 0;
-        for (cycle = length; cycle < cycles; cycle = cycle + 1)
-          if (received[cycle][chain] !== (sent[cycle - length][chain] ^ inverted[0]))
+        for (cycle = length[chain]; cycle < cycles; cycle = cycle + 1) begin
+          expected = sent[cycle - length[chain]][chain] ^ length[chain][0];
+          if (received[cycle][chain] !== expected[0])
             errors = errors + 1;
-        $display("scan_shift: chain %0d, %0d flops, %0s, %0d of %0d bits wrong", chain, length,
-                 inverted ? "inverted" : "upright", errors, cycles - length);
+        end
+        $display("scan_shift: chain %0d on %0s, %0d flops, %0d bits compared, %0d wrong", chain,
+                 chain < 8 ? "clk" : "hclk", length[chain], cycles - length[chain], errors);
         if (errors > 0)
           failures = failures + 1;
-        total = total + length;
+        total = total + length[chain];
       end
     end
 
-    if (flops >= 0 && total != flops) begin
+    if (total != flops) begin
       $display("scan_shift: the chains hold %0d flops, the netlist %0d", total, flops);
       failures = failures + 1;
     end
     if (failures == 0)
-      $display("scan_shift: PASS, %0d flops in %0d chains", total, CHAINS);
+      $display("scan_shift: PASS, %0d flops in %0d chains, %0d cycles", total, CHAINS, cycles);
     else
       $display("scan_shift: FAIL, %0d faults", failures);
     $finish;
