@@ -5,120 +5,194 @@ set reports $build/reports
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 
-proc report_corners {label} {
-  set worst {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "%s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $label $corner \
-      $setup [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      $hold [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    lappend worst $setup $hold
-  }
-  return [tcl::mathfunc::min {*}$worst]
-}
-
-# nets that the router left with markers
-proc marker_nets {report} {
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\ {}} $name]
-      if {$name ni {VDD VSS} && $name ni $nets} {
-        lappend nets $name
-      }
-    }
-  }
-  close $handle
-  return $nets
-}
-
-# timing on the routed stage's extracted parasitics, as sign-off reads them; extracting here
+# timing on the routing stage's extracted parasitics, as sign-off reads them; extracting here
 # would drop the router's patches from the database that this stage writes
-# nets that the repair changes are estimated from placement, since this session has no global
-# routes for the rebuffering moves to follow
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
-set worst [report_corners "eco: routed"]
 
-# the router's leftovers and the nets of every cell that the repair adds, resizes or moves
-# lose their wires and are routed again
-set markers [marker_nets $reports/5_route_drc.rpt]
-puts "eco: [llength $markers] nets with markers"
-set placed [dict create]
+proc worst_of {kind {corners {slow fast}}} {
+  set values {}
+  foreach corner $corners {
+    lappend values [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_corners "eco: routed"
+
+# the router's markers would need new wires, which this stage does not make
+if {[file exists $reports/5_route_drc.rpt]} {
+  set handle [open $reports/5_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  if {$markers > 0} {
+    error "eco: the router left $markers markers"
+  }
+}
+
+# threshold swaps only
+# the three flavours of a cell share one layout, so a swap needs no new wire. Rebuffering on a
+# routed database read back stops with RSZ-0074, and a resized or added cell made the router
+# stop on pins without access point (DRT-1231) and route the whole block again (eco-1).
+proc base_name {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+proc flavour {inst name} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$name" target
+  if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
+    return ""
+  }
+  return $target
+}
+
+# the timer follows a swap made in the database
+proc swap {inst target} {
+  $inst swapMaster [[ord::get_db] findMaster $target]
+}
+
+# the global router watches every master swap once it has routed, and crashes in addDirtyNet
+# when it holds no routes. In an incremental session it does not crash but destroys the wires of
+# every net on a swapped cell (417 nets in eco-1), so the swaps are only decided here, and made
+# below on a second copy of the routed database that no router watches.
+global_route -start_incremental
+
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-if {$worst >= 0 && [llength $markers] == 0} {
-  puts "eco: nothing to mend"
-} else {
-  set_global_routing_layer_adjustment M2-M7 0.1
-  global_route -start_incremental
-  if {$worst < 0} {
-    # sizing and threshold swaps only: rebuffering needs the global routes of every net and
-    # stops with RSZ-0074 on a routed database read back
-    repair_timing -setup -setup_margin 10 -sequence "sizeup,vt_swap,swap" -skip_buffering -skip_gate_cloning \
-      -max_utilization 72 -verbose
-    repair_timing -hold -hold_margin 5 -max_utilization 72 -verbose
-    set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin 5 -max_utilization 72 -verbose
-    set_case_analysis 0 [get_ports scan_en]
-    detailed_placement
-  }
-
-  set touched {}
+# setup: the repair's threshold swaps, with any cell that it resized put back, in up to three rounds
+set swaps 0
+for {set round 1} {$round <= 3 && [worst_of max slow] < 0} {incr round} {
+  repair_timing -setup -setup_margin 10 -sequence "vt_swap" -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_size_down -skip_last_gasp -max_utilization 72 -verbose
+  set restored 0
+  set swaps 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
+    if {![dict exists $masters [$inst getName]]} continue
+    set original [dict get $masters [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {$master eq $original} continue
+    if {[base_name $master] ne [base_name $original]} {
+      swap $inst $original
+      incr restored
+    } else {
+      incr swaps
     }
   }
-  foreach name $markers {
-    dict set touched $name 1
-  }
-  set rerouted 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added, $rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-  check_placement
-
-  detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -droute_end_iter 15 \
-    -verbose 1
-  check_antennas -report_file $reports/5_eco_antennas.txt
-
-  set violations 0
-  if {[file exists $reports/5_eco_drc.rpt]} {
-    set handle [open $reports/5_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-  }
-  puts "eco: $violations violations after detailed routing"
+  puts [format "eco: round %d, %d threshold swaps for setup, %d resized cells put back, setup %.1f ps" \
+    $round $swaps $restored [worst_of max slow]]
 }
 
-# the database is written before extraction, which drops the router's patches
-write_db $build/5_eco.odb
-extract_parasitics -ext_model_file $rules
+# hold: cells of each failing path swapped to the slowest flavour, one at a time, from the
+# endpoint back, as long as the endpoint gains and setup stays met
+proc path_instances {args} {
+  global block
+  utl::redirectStringBegin
+  report_checks {*}$args -format full
+  set text [utl::redirectStringEnd]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[string match "*data arrival time*" $line]} break
+    if {[regexp {\s(\S+)/(\S+) \((\S+)\)\s*$} $line -> name pin cell]} {
+      lappend names $name
+    }
+  }
+  set instances {}
+  foreach name [lreverse [lrange $names 0 end-1]] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst ne "NULL" && $inst ni $instances} {
+      lappend instances $inst
+    }
+  }
+  return $instances
+}
+
+proc mend_hold {label} {
+  set gained 0
+  for {set round 0} {$round < 40 && [worst_of min fast] < 0} {incr round} {
+    set before [worst_of min fast]
+    set changed 0
+    foreach inst [path_instances -path_delay min -scenes fast] {
+      set target [flavour $inst R]
+      if {$target eq ""} continue
+      set original [[$inst getMaster] getName]
+      swap $inst $target
+      if {[worst_of min fast] > $before && [worst_of max slow] >= 0} {
+        incr gained
+        set changed 1
+        break
+      }
+      swap $inst $original
+    }
+    if {!$changed} break
+  }
+  puts [format "eco: %s, %d cells slowed for hold, hold %.1f ps fast, %.1f ps slow" $label $gained \
+    [worst_of min fast] [worst_of min slow]]
+  return $gained
+}
+
+incr swaps [mend_hold "func"]
+set_case_analysis 1 [get_ports scan_en]
+incr swaps [mend_hold "shift"]
+set_case_analysis 0 [get_ports scan_en]
+
+# no cell may have moved, grown or been added
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [base_name [dict get $masters $name]] ne [base_name [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+if {$changed > 0 || [llength [$block getInsts]] != [dict size $masters]} {
+  error "eco: $changed cells changed their layout"
+}
 report_corners "eco: after"
+
+# the swaps on a fresh copy of the routed database, whose wires stay as they are
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_route.odb
+set target_block [[$routed getChip] getBlock]
+set applied 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq [dict get $masters [$inst getName]]} continue
+  set copy [$target_block findInst [$inst getName]]
+  set new_master [$routed findMaster $master]
+  if {$copy eq "NULL" || $new_master eq "NULL"} {
+    error "eco: cannot swap [$inst getName] to $master in the routed database"
+  }
+  $copy swapMaster $new_master
+  incr applied
+}
+set unrouted 0
+foreach net [$target_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "eco: $unrouted signal nets lost their wires"
+}
+puts "eco: $applied threshold swaps made in the routed database, every wire kept"
+odb::write_db $routed $build/5_eco.odb

@@ -5,8 +5,9 @@ set reports $build/reports
 file mkdir $reports
 
 # fill
-# plain fillers only, since decap cells placed after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# plain fillers only, since decap cells placed after routing can break spacing to the wires;
+# each gap takes the flavour of its neighbours' implant, so all three flavours are offered
+filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 global_connect
 
 # final checks

@@ -8,6 +8,11 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {exp
 # beside the macros and the keep-out, without the grid
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[string match *6_final* $::env(DATABASE)]} {
+  # the routed design shows its signal wires instead, M2 to M7, over the cells
+  gui::set_display_controls "Instances/Physical/*" visible false
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 save_image -area $area -width 800 $::env(IMAGE)
 exit

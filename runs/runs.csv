@@ -10,3 +10,6 @@ place-6,2026-12-25,uncommitted,place,9.0,0.0,-11.3,-,-,14439.0,114321
 place-7,2026-12-25,uncommitted,place,-2.5,-8.3,-11.9,-,-,14673.7,117115
 place-8,2026-12-25,efa8adb,place,-2.5,-8.3,-11.9,-,-,14673.7,117115
 route-detail-1,2026-12-25,uncommitted,route,-,-,-,0,9 (after pass 21; stopped at pass 53),-,120548
+place-9,2026-12-25,8131ee5,place,8.5,0.0,-11.6,-,-,14671.9,117083
+cts-2,2026-12-25,8131ee5,cts,10.2,0.0,9.5,-,-,15551.4,124802
+route-2,2026-12-25,8131ee5,route,9.4,0.0,5.0,0,0,-,-

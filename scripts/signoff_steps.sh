@@ -35,7 +35,7 @@ step() {
 
 # the sign-off command's verdict is printed whatever it is; only PASS passes this step
 verdict() {
-    signoff run signoff/tmr.toml -j "${SIGNOFF_CORES:-8}" --record > "$logs/command.log" 2>&1
+    signoff run signoff/tmr.toml -j "${SIGNOFF_CORES:-6}" --record > "$logs/command.log" 2>&1
     local code=$?
     local line
     line=$(grep -h "^SIGNOFF " "$logs/command.log" | tail -n 1)
@@ -43,14 +43,15 @@ verdict() {
     [[ "$line" == "SIGNOFF PASS"* ]]
 }
 
-# the layout and views come first: a failure here leaves nothing for the rest to judge
-step build make views
+# the layout comes first: a failure here leaves nothing for the rest to judge
+step build make finish
 
 # the command runs beside the project's checks, which use at most 4 threads each
 start=$SECONDS
 verdict &
 command=$!
 
+step views make views BACKEND_THREADS=4
 step final-check make final-check BACKEND_THREADS=4
 step final-check-selftest make place-check-selftest FLOW_THREADS=4
 step clocks make check-clocks BACKEND_THREADS=4
