@@ -76,6 +76,27 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+proc driver_of {inst_name pin_name} {
+  global block
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # setup: the repair's threshold swaps, with any cell that it resized put back, in up to three rounds
 set swaps 0
 for {set round 1} {$round <= 3 && [worst_of max slow] < 0} {incr round} {
@@ -98,6 +119,58 @@ for {set round 1} {$round <= 3 && [worst_of max slow] < 0} {incr round} {
   puts [format "eco: round %d, %d threshold swaps for setup, %d resized cells put back, setup %.1f ps" \
     $round $swaps $restored [worst_of max slow]]
 }
+
+# clock-pin slew, after the setup repair, which stops with EST-0104 once a swap has been made
+# outside it
+# sign-off holds register clock pins to 60 ps at the typical corner, which this
+# session does not load. At the slow corner the leaf buffers of the pins within 12% of the worst
+# slew become SLVT (route-2 had two pins at 67 ps typical, 10% over the limit).
+set clock_pins [all_registers -clock_pins]
+set worst_clock_slew 0.0
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+  }
+}
+set leaves {}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew < 0.88 * $worst_clock_slew} continue
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set leaf [driver_of [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]]
+  if {$leaf ne "NULL" && $leaf ni $leaves && [flavour $leaf SL] ne ""} {
+    lappend leaves $leaf
+  }
+}
+foreach leaf $leaves {
+  swap $leaf [flavour $leaf SL]
+}
+puts [format "eco: worst register clock-pin slew %.1f ps at the slow corner, %d leaf buffers made SLVT" $worst_clock_slew [llength $leaves]]
+
+# data slew over the Liberty limit at the slow corner: each driver becomes SLVT; tie cells,
+# which drive constants, are left as they are
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set text [utl::redirectStringEnd]
+set drivers {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set driver [driver_of $inst_name $pin_name]
+  if {$driver eq "NULL" || $driver in $drivers || [string match TIE* [[$driver getMaster] getName]]} continue
+  if {[flavour $driver SL] ne ""} {
+    lappend drivers $driver
+  }
+}
+foreach driver $drivers {
+  swap $driver [flavour $driver SL]
+}
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set text [utl::redirectStringEnd]
+puts [format "eco: %d drivers of pins over their slew limit made SLVT, %d pins still over at the slow corner" \
+  [llength $drivers] [regexp -all -line {\(VIOLATED\)\s*$} $text]]
 
 # hold: cells of each failing path swapped to the slowest flavour, one at a time, from the
 # endpoint back, as long as the endpoint gains and setup stays met

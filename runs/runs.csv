@@ -13,3 +13,5 @@ route-detail-1,2026-12-25,uncommitted,route,-,-,-,0,9 (after pass 21; stopped at
 place-9,2026-12-25,8131ee5,place,8.5,0.0,-11.6,-,-,14671.9,117083
 cts-2,2026-12-25,8131ee5,cts,10.2,0.0,9.5,-,-,15551.4,124802
 route-2,2026-12-25,8131ee5,route,9.4,0.0,5.0,0,0,-,-
+eco-1,2026-12-25,2f0b24f,eco,10.0,0.0,2.6,-,0,-,125170
+signoff-1,2026-12-25,2f0b24f,signoff,10.0,0.0,2.6,0,0,15591.9,125170

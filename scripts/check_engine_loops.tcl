@@ -35,7 +35,10 @@ if {$parasitics eq "extracted"} {
   if {$routed == 0} {
     error "check_engine_loops: $database has no routed wires to extract"
   }
+  # extraction alone leaves the timer without parasitics: they reach it through a SPEF
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $checks/engine_loops.spef
+  read_spef $checks/engine_loops.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -140,7 +140,8 @@ set micron [$block getDbUnitsPerMicron]
 # planted faults
 # with PLANT_FAULTS set, the check runs on a copy in memory that breaks each kind of rule once,
 # so that its own test can see every part fail: the template SRAM turned and moved into the
-# keep-out, a result pin moved to the south edge, a tap without VDD, a broken scan chain, an SDC
+# keep-out, a result pin moved to the south edge, a tap without VDD, a broken scan chain, a signal
+# wire on M8, an SDC
 # name that matches nothing and an SDC that leaves the command inputs without a budget
 set planted [info exists ::env(PLANT_FAULTS)]
 if {$planted} {
@@ -166,6 +167,17 @@ if {$planted} {
   }
   set first [lindex [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] 0]
   $first disconnect
+  set net [[$block findBTerm cmd_valid] getNet]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+  $encoder addPoint 40000 40000
+  $encoder addPoint 48000 40000
+  $encoder end
   file mkdir $build/faults
   set handle [open sdc/tmr_func.sdc]
   set text [read $handle]
@@ -208,9 +220,11 @@ if {[microns [$core dy]] < 195.0} {
 }
 
 # placed utilization
+# fill cells of a finished layout are not counted
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
@@ -461,22 +475,27 @@ if {[$block getMaxRoutingLayer] != 7} {
   pass "signal routing from level [$block getMinRoutingLayer] to M7"
 }
 set high 0
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   foreach special [$net getSWires] {
     incr high
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-        incr high
-      }
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $segments && [[$decoder getLayer] getRoutingLevel] > 7} {
+      incr high
     }
   }
 }
 if {$high > 0} {
   fail "$high signal shapes above M7 or special"
+} else {
+  pass "no signal wire above M7"
 }
 
 # legal placement

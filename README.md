@@ -2,41 +2,53 @@
 
 KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with illumination compensation. For each luma coding unit of 8x8 to 16x16 samples it refines the signaled merge vector of each active reference list by a diamond and cross search within ±8 samples, costing each offset by the sum of absolute differences over an L-shaped template, mean-removed when the CU's illumination compensation flag is set. Its results equal those of the reference model in `model/` bit for bit. The block is a flat ASAP7 macro, `tmr`, with eight cost engines and nine `fakeram7_64x256` SRAMs, built for a 1.0625 GHz core clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placement density of run place-7: the wall of eight window SRAMs at the west, the template SRAM at the north edge and the north-east keep-out.
+The picture shows the routed block of the final database (route-2 with eco-1): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: not signed off.** The design is synthesized at full size and placed on its floorplan with the core clock met at the slow corner. Clock tree synthesis and global routing have been run on an earlier placement, and a first detailed route was stopped after its first pass (runs/route_detail.rst). Routing, the GDS and the whole sign-off run are still open, and every item that the sign-off command cannot pass yet is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, and the whole sign-off command has run on it in both modes at every corner (signoff-1). Timing, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs pass; two checks stay open, the clock-pin slew of two registers at the typical corner and the data slew of long wires and of one tie net, and the scan chains are longer than planned. Each is listed in `signoff/pending` with its figure and cause. The hand-off views build.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Figures from the whole sign-off run signoff-1 (runs/signoff-1.rst) on the final database of route-2 and eco-1, layout at commit 2f0b24f, unless the row names another run.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 941 ps, setup slack ≥ 0 | placed: -2.5 ps at one counter bit (goal at placement: -47 ps or better); after the clock tree and repair at global route: +5.1 ps | place-8 at efa8adb; global route on an earlier placement (runs/route_global.rst) |
-| hold at SS and FF | ≥ 0 | after repair at global route: +11.7 ps slow, +9.7 ps fast | runs/route_global.rst |
-| engine loops (accumulate, compare, terminate) | positive slack, no exception | 94.7 to 226.5 ps placed | place-8 |
-| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | bench run `workload` at a6fa834 |
-| step latency | ≤ 10 cycles | 10 on every step of every run | `make latency` at a6fa834 |
-| engines | 4 to 8, 8 planned | 8 (6 measure 326 cycles per CU, 4 measure 388) | |
-| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um, core 223.34 x 226.80, 1.015 | place-8 |
-| starting utilization | 54% | 54.0% | place-8 |
-| SLVT share | ≤ 32% of cells | 0.9% placed | place-8 |
-| cells | 100,000 planned, ≤ 150,000 synthesized | 115,148 synthesized, 117,115 placed | place-8 |
-| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,250 flops each | 1,461 to 1,464 on `clk`, 483 on `hclk` (open) | place-8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off mutant check at a6fa834 |
-| coverage | 90% of lines and branches | 99.85%, 99.69% | sign-off coverage check at a6fa834 |
-| static IR drop | ≤ 3% per rail | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +9.96 ps (func, SS); +324.7 ps (shift, SS) | signoff-1 |
+| hold | ≥ 0 in every mode and corner | +2.6 ps (FF), +6.2 ps (SS) | signoff-1 |
+| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +64.1, +18.2 and +684.2 ps | `make check-engine-loops` on the signoff-1 database |
+| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 67.1 ps on 2 of 12,179 pins (open) | signoff-1 |
+| data slew | Liberty's 320 ps | 325 pins over at SS, worst 11.58 ns on a tie net (open) | signoff-1 |
+| clock tree, clk | built to the plan | skew 111.4 ps SS, 65.3 ps FF; insertion 343 to 454 ps SS | `make check-clocks`, signoff-1 database |
+| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | signoff-1 (bench) |
+| step latency | ≤ 10 cycles | 10 on every step of every run | `make latency`, signoff-1 steps |
+| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | signoff-1 |
+| utilization | 54% at the start | 54.0% at the floorplan, 58.8% routed (fill left out) | place-9, signoff-1 |
+| SLVT share | ≤ 32% of cells | 0.9% | `make check-slvt`, signoff-1 database |
+| cells | 100,000 planned, ≤ 150,000 synthesized | 115,139 synthesized, 125,170 placed and routed | signoff-1 |
+| routing | signals on M1 to M7, no marker | 886,900 um, nothing above M7, 0 router markers | route-2, signoff-1 |
+| DRC, LVS | clean | 0 markers outside the stock rules (111 of 552 windows), LVS clean with SRAMs as black boxes | signoff-1 |
+| power on the workload | reported | 95.2 mW (SRAMs 54.3 mW, estimate) | signoff-1 |
+| static IR drop | ≤ 3% | 1.62% (11.3 mV), 55 source points a rail on M9 | signoff-1 |
+| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,250 flops each | 1,461 to 1,464 on `clk`, 483 on `hclk` (open) | `make final-check`, signoff-1 database |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-1 |
+| coverage | 90% of lines and branches | 99.85%, 99.68% | signoff-1 |
 
 ## Building and testing
 
-The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Every build writes under `build/`.
+The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, ImageMagick (for the README's picture only), Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Every build writes under `build/`.
 
 The test command of every landing is
 
     make ci
 
-It runs the model's self-test, checks that the generated cases are reproducible, runs the sign-off command's lock, design, bench, coverage and mutant checks, the step-latency and four-state simulations with their self-tests, the flow through placement with the floorplan check, and the sign-off command's early check on the placed database. It ends with a line giving the number of steps passed and failed.
+It runs the model's self-test, checks that the generated cases are reproducible, runs the sign-off command's lock, design, bench, coverage and mutant checks, the step-latency and four-state simulations with their self-tests, the flow through placement with the floorplan check and its self-test, and the sign-off command's early check on the placed database. It ends with a line giving the number of steps passed and failed.
+
+The whole sign-off is
+
+    make signoff
+
+It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout: the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency and the four-state simulation, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. From an empty `build/` it takes about three hours on 8 threads, most of it in detailed routing (about 40 GB of memory).
 
 Other targets:
 
@@ -44,19 +56,21 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make sim` | builds the bench with Verilator and runs every run |
-| `make latency` | the step-latency check on every run without backpressure |
-| `make fourstate` | the four-state Icarus simulation after reset |
-| `make synth floorplan pdn scan place` | the flow stages, each saving its database |
-| `make cts route finish views` | the back-end stages and the hand-off views |
+| `make latency`, `make fourstate` | the step-latency check and the four-state Icarus simulation |
+| `make synth floorplan pdn scan place` | the front-end stages, each saving its database |
+| `make cts route eco finish` | clock tree, routing, the ECO stage, fill, GDS and the final netlist |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at SS and at FF (each from a session with only its corner loaded, and constraints without a driving cell), netlist, SPEF and the SDC of each mode |
+| `make final-check backend-checks backend-checks-selftest scan-shift-selftest` | the project's checks of the final layout and their self-tests |
+| `make layout-picture` | the picture above, from the final database |
 
 ## Documents
 
-- `doc/specification.rst`: algorithm, arithmetic, search and throughput workload
+- `doc/specification.rst`: algorithm, arithmetic, search, throughput workload and RTL freeze
 - `doc/interface.rst`: ports, stream, command, result and register formats, resets and ordering rules
 - `doc/microarchitecture.rst`: units, pass schedule and the step loop
 - `doc/crossings.rst`: clock domains, crossings and resets
 - `doc/floorplan.rst`: outline, macros, pins and power grid
-- `doc/verification.rst`: the test plan
+- `doc/verification.rst`: the test plan and the project's checks
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `doc/integration.rst`: what the parent level must provide
+- `doc/integration.rst`: what the parent level must provide, the power connection included
 - `runs/`: the table of runs and the records of those that decided something
