@@ -61,3 +61,10 @@ Power
 -----
 
 The block's supply pins are its M9 straps: 1.6 um wide, VDD and VSS alternating, one pair every 21.6 um across the die, running north to south. The parent grid must join every strap, with a connection point at least every 43.2 um along it. The block's static IR-drop figure is computed with exactly these points as its sources: the first at 21.6 um from the strap's south end and then every 43.2 um, 55 points on each net (``scripts/power_sources.tcl`` prints them from the power grid). A sparser connection raises the drop inside the block above the signed-off figure. Below M9 the block carries its own mesh (M8 every 21.6 um, M7 every 10.8 um, M5 and M6 every 5.4 um) down to the M1 and M2 rails.
+
+Views and clock latency
+-----------------------
+
+``make views`` writes the hand-off views into ``build/views``: ``tmr.gds``, ``tmr.lef`` (abstract with the occupied layers bloated), ``tmr.v`` (routed netlist), ``tmr_SS.lib`` and ``tmr_FF.lib`` with ``tmr_SS.spef`` and ``tmr_FF.spef``, and ``tmr_func.sdc`` and ``tmr_shift.sdc``. Each Liberty view is written in a session that has only its own corner loaded, since with both loaded the fast view took the slow clock-to-output, and from a copy of the functional SDC without ``set_driving_cell`` (``tmr_func_model.sdc``), so that the parent adds its own driver once. The SRAMs are black boxes in the GDS, as in the kit.
+
+In the signoff-1 run the mean clock arrival at the block's ``clk`` registers was 360 ps at SS, 263 ps at TT and 210 ps at FF, and at its ``hclk`` registers 206, 155 and 127 ps. A parent tree should deliver the clock to the block's pins that much earlier than to its own registers on paths to and from the block; the port budgets of the block already count from these mean arrivals.

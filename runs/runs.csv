@@ -15,3 +15,5 @@ cts-2,2026-12-25,8131ee5,cts,10.2,0.0,9.5,-,-,15551.4,124802
 route-2,2026-12-25,8131ee5,route,9.4,0.0,5.0,0,0,-,-
 eco-1,2026-12-25,2f0b24f,eco,10.0,0.0,2.6,-,0,-,125170
 signoff-1,2026-12-25,2f0b24f,signoff,10.0,0.0,2.6,0,0,15591.9,125170
+eco-2,2026-12-25,e10e38e,eco,10.0,0.0,2.6,-,0,-,125170
+signoff-2,2026-12-25,e10e38e,signoff,10.0,0.0,2.6,0,0,15591.9,125170

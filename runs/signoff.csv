@@ -8,7 +8,7 @@ tmr,exceptions,14
 tmr,hold_slack_ns,0.002617
 tmr,max_delays_ns,0.941
 tmr,period_ns,0.941
-tmr,power_mw,95.2268
+tmr,power_mw,95.2283
 tmr,setup_slack_ns,0.009958
 tmr,synth_cells,115139
 tmr,timed_endpoints,52292

@@ -6,33 +6,33 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the routed block of the final database (route-2 with eco-1): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: not signed off.** The RTL is frozen (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, and the whole sign-off command has run on it in both modes at every corner (signoff-1). Timing, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs pass; two checks stay open, the clock-pin slew of two registers at the typical corner and the data slew of long wires and of one tie net, and the scan chains are longer than planned. Each is listed in `signoff/pending` with its figure and cause. The hand-off views build.
+**Status: not signed off.** The RTL is frozen (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, and `make signoff` has run the whole sign-off command on it in both modes at every corner (signoff-2: SIGNOFF OPEN, 26 checks passed). Timing, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs pass; two checks stay open, the clock-pin slew of two registers at the typical corner (64.7 ps against 60) and the data slew of seven pins, four of them on one tie net, and the scan chains are longer than planned. Each is listed in `signoff/pending` with its figure and cause. The hand-off views build.
 
 ## Targets and results
 
-Figures from the whole sign-off run signoff-1 (runs/signoff-1.rst) on the final database of route-2 and eco-1, layout at commit 2f0b24f, unless the row names another run.
+Figures from the whole sign-off run signoff-2 (runs/signoff-2.rst, `make signoff` at commit e10e38e) on the final database of route-2 with the ECO of that commit, unless the row names another run. Its verdict: SIGNOFF OPEN, 26 checks passed, clocks and electrical open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +9.96 ps (func, SS); +324.7 ps (shift, SS) | signoff-1 |
-| hold | ≥ 0 in every mode and corner | +2.6 ps (FF), +6.2 ps (SS) | signoff-1 |
-| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +64.1, +18.2 and +684.2 ps | `make check-engine-loops` on the signoff-1 database |
-| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 67.1 ps on 2 of 12,179 pins (open) | signoff-1 |
-| data slew | Liberty's 320 ps | 325 pins over at SS, worst 11.58 ns on a tie net (open) | signoff-1 |
-| clock tree, clk | built to the plan | skew 111.4 ps SS, 65.3 ps FF; insertion 343 to 454 ps SS | `make check-clocks`, signoff-1 database |
-| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | signoff-1 (bench) |
-| step latency | ≤ 10 cycles | 10 on every step of every run | `make latency`, signoff-1 steps |
-| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | signoff-1 |
-| utilization | 54% at the start | 54.0% at the floorplan, 58.8% routed (fill left out) | place-9, signoff-1 |
-| SLVT share | ≤ 32% of cells | 0.9% | `make check-slvt`, signoff-1 database |
-| cells | 100,000 planned, ≤ 150,000 synthesized | 115,139 synthesized, 125,170 placed and routed | signoff-1 |
-| routing | signals on M1 to M7, no marker | 886,900 um, nothing above M7, 0 router markers | route-2, signoff-1 |
-| DRC, LVS | clean | 0 markers outside the stock rules (111 of 552 windows), LVS clean with SRAMs as black boxes | signoff-1 |
-| power on the workload | reported | 95.2 mW (SRAMs 54.3 mW, estimate) | signoff-1 |
-| static IR drop | ≤ 3% | 1.62% (11.3 mV), 55 source points a rail on M9 | signoff-1 |
-| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,250 flops each | 1,461 to 1,464 on `clk`, 483 on `hclk` (open) | `make final-check`, signoff-1 database |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-1 |
-| coverage | 90% of lines and branches | 99.85%, 99.68% | signoff-1 |
+| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +9.96 ps (func, SS); +322.9 ps (shift, SS) | signoff-2 |
+| hold | ≥ 0 in every mode and corner | +2.6 ps (FF), +4.3 ps (SS) | signoff-2 |
+| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +64.1, +18.2 and +684.2 ps | signoff-2 steps |
+| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 64.7 ps on 2 of 12,179 pins (open; 67.1 ps before the ECO's swap) | signoff-2 |
+| data slew | Liberty's 320 ps | 7 pins over at SS (325 before the ECO's swaps), worst 11.58 ns on a tie net (open) | signoff-2 |
+| clock tree, clk | built to the plan | skew 100.2 ps SS, 61.2 ps FF; insertion 343 to 443 ps SS | signoff-2 steps |
+| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | signoff-2 (bench) |
+| step latency | ≤ 10 cycles | 10 on every step of every run | signoff-2 steps |
+| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | signoff-2 |
+| utilization | 54% at the start | 54.0% at the floorplan, 58.8% routed (fill left out) | place-9, signoff-2 |
+| SLVT share | ≤ 32% of cells | 1.3% (1,636 of 125,170) | signoff-2 steps |
+| cells | 100,000 planned, ≤ 150,000 synthesized | 115,139 synthesized, 125,170 placed and routed | signoff-2 |
+| routing | signals on M1 to M7, no marker | 886,900 um, nothing above M7, 0 router markers | route-2, signoff-2 |
+| DRC, LVS | clean | 0 markers outside the stock rules (a sample of the die's 10 um windows), LVS clean with SRAMs as black boxes | signoff-2 |
+| power on the workload | reported | 95.2 mW (SRAMs 54.3 mW, estimate) | signoff-2 |
+| static IR drop | ≤ 3% | 1.62% (11.3 mV), 55 source points a rail on M9 | signoff-2 |
+| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,250 flops each | 1,461 to 1,464 on `clk`, 483 on `hclk` (open) | signoff-2 steps |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | signoff-2 |
+| coverage | 90% of lines and branches | 99.85%, 99.68% | signoff-2 |
 
 ## Building and testing
 
