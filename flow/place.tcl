@@ -9,6 +9,14 @@ global_placement -timing_driven -skip_io -density $density
 
 source flow/stitch.tcl
 
+# tie cells
+# synthesis maps every constant to one tie cell, which in signoff-1 drove 709 pins across the die
+# with 11.58 ns of slew; each load now gets a tie cell of its own beside it
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

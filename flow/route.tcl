@@ -31,9 +31,11 @@ proc report_corners {label} {
 report_corners "route: global"
 
 # repair on global-route parasitics, then hold along the scan chains with scan_en at 1
+# extraction read 67 ps more delay than global-route parasitics on the worst path, and slews over
+# the limit on 325 pins (eco-1, signoff-1), so the repair here keeps that much in hand
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -max_utilization 72 -verbose
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin 60 -hold_margin 10 -max_utilization 72 -verbose
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_utilization 72 -verbose
 set_case_analysis 0 [get_ports scan_en]
