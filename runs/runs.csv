@@ -17,4 +17,4 @@ eco-1,2026-12-25,2f0b24f,eco,10.0,0.0,2.6,-,0,-,125170
 signoff-1,2026-12-25,2f0b24f,signoff,10.0,0.0,2.6,0,0,15591.9,125170
 eco-2,2026-12-25,e10e38e,eco,10.0,0.0,2.6,-,0,-,125170
 signoff-2,2026-12-25,e10e38e,signoff,10.0,0.0,2.6,0,0,15591.9,125170
-place-10,2026-12-25,this commit,place,8.5,0.0,-11.6,-,-,14703.0,117793
+place-10,2026-12-25,dd09eca,place,8.5,0.0,-11.6,-,-,14703.0,117793

@@ -6,7 +6,7 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the routed block of the final database (route-2 with eco-1): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: not signed off.** The RTL is frozen (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, and `make signoff` has run the whole sign-off command on it in both modes at every corner (signoff-2: SIGNOFF OPEN, 26 checks passed). Timing, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs pass; two checks stay open, the clock-pin slew of two registers at the typical corner (64.7 ps against 60) and the data slew of seven pins, four of them on one tie net, and the scan chains are longer than planned. Each is listed in `signoff/pending` with its figure and cause. The hand-off views build.
+**Status: not signed off.** The RTL is frozen (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, and `make signoff` has run the whole sign-off command on it in both modes at every corner (signoff-2: SIGNOFF OPEN, 26 checks passed). Timing, DRC, LVS, IR drop, power, crossings, equivalence and the gate-level runs pass; two checks stay open, the clock-pin slew of two registers at the typical corner (64.7 ps against 60) and the data slew of seven pins, four of them on one tie net, and the scan chains are longer than planned. Each is listed in `signoff/pending` with its figure and cause. The hand-off views build. The last change to placement and routing (commit dd09eca: a tie cell for every constant load, and repair margins for extraction at the routing stage) addresses the two slew items for the next layout run; the layout figures below were made before it, at e10e38e.
 
 ## Targets and results
 
