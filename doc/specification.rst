@@ -78,7 +78,7 @@ The workload run sends 16x16 CUs, three in four bi-predicted and one in four wit
 RTL freeze
 ----------
 
-The RTL is frozen as of commit a6fa834, the last commit that changed ``rtl/``. The flow derives the outline from the synthesized netlist at a starting utilization of 54%, and for the frozen RTL it gives:
+The RTL was frozen at commit a6fa834. The outline was then derived from the synthesized netlist at a starting utilization of 54%, and ``flow/floorplan.tcl`` now sets it as fixed figures:
 
 .. list-table::
    :header-rows: 1
@@ -94,4 +94,16 @@ The RTL is frozen as of commit a6fa834, the last commit that changed ``rtl/``. T
    * - starting utilization
      - 54.0% (13,336.7 um² of cells and 14,004.9 um² of SRAMs)
 
-The floorplan check holds every later placement to this outline. From now on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and a change that alters the outline needs the outline above changed with it.
+The floorplan check holds every later placement to this outline, and the specification's die-area goal holds it to 52,618 um². From now on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and a change that alters the outline needs the outline above changed with it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checked by
+   * - The row stream select (``read_source``) of each row aligner comes from a register of its own, loaded a cycle after the CU's list mask, in place of logic on the mask. Two flops are added, and cells of the synthesized netlist went from 13,336.7 to 13,178.9 um².
+     - In eco-1 and route-3 every one of the worst extracted setup paths ran from the step controller's mask registers, in the engine area, to the aligners' registers, over about 130 um of wire to the select fanout in the channel (review finding C5).
+     - All bench runs, the step latency check, and the equivalence and gate-level checks of the sign-off run. The synthesized netlist holds both registers (``u_step_controller.read_source0`` and ``read_source1``).

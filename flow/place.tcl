@@ -7,6 +7,32 @@ open_stage $build/3_scan.odb
 set density 0.62
 global_placement -timing_driven -skip_io -density $density
 
+# row stream selects
+# each select register fans out to the row multiplexers of one aligner in the channel, a net that
+# global placement weighs too lightly to draw the register to it, so the register is moved to the
+# centre of its loads, and the wire from the mask gets the register's cycle
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp {read_source\d} [$inst getName]]} continue
+  set net [[$inst findITerm QN] getNet]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr loads
+  }
+  if {$loads == 0} {
+    error "place: [$inst getName] drives nothing"
+  }
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  puts [format "place: %s moved to the centre of its %d loads, %.1f %.1f" [$inst getName] $loads \
+    [expr {double($x) / $loads / [$block getDbUnitsPerMicron]}] [expr {double($y) / $loads / [$block getDbUnitsPerMicron]}]]
+}
+
 source flow/stitch.tcl
 
 # tie cells

@@ -333,7 +333,20 @@ module step_controller #(
   assign load_start = begin_cu;
   assign load_slot = tpl_slot;
   assign cu_size = size;
-  assign read_source = {mask != 2'b01, mask == 2'b10};
+  // row stream select, one register per row aligner
+  // each copy is loaded a cycle after the mask, so that the wire from the controller to the
+  // aligner's select fanout in the channel has a cycle of its own. The first row is read
+  // several cycles after the mask is loaded. The keep attribute stops synthesis from merging the
+  // copies with the mask or with each other.
+  (* keep *) reg read_source0;
+  (* keep *) reg read_source1;
+
+  always @(posedge clk) begin
+    read_source0 <= mask == 2'b10;
+    read_source1 <= mask != 2'b01;
+  end
+
+  assign read_source = {read_source1, read_source0};
   assign read_bank = bank;
 
   // machine, group and engine signals
