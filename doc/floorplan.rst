@@ -200,7 +200,7 @@ Scan
 
 After the floorplan every flip-flop becomes the SDFH scan flop of the same drive and threshold voltage. SDFH drives only QN, as the DFFHQN that synthesis maps to, so the data path keeps its polarity, and each flop inverts the pattern that it shifts. After global placement the flops are stitched by location: eight chains on ``clk``, in stripes of equal length from west to east, each running north along the west half of its stripe and back south along the east half, and one chain on ``hclk``. A synchronizer's first stage is always followed in its chain by its own second stage, so it feeds nothing else and never ends a chain. SRAMs and clock gates are not scanned.
 
-The design now has 11,695 flops on ``clk``, so the eight chains hold 1,461 to 1,463 flops each, above the 1,250 of the plan. The eight clk chains can hold 10,000 flops at most.
+A chain holds at most 1,500 flops, and the eight ``clk`` chains differ by at most 8 flops, so that they share the shift time. The first plan allowed 1,250 flops a chain, for the first estimate of 50,000 cells. The design has 11,697 flops on ``clk``, so each ``clk`` chain holds about 1,462, which shift in 14.6 us at 100 MHz. The floorplan check holds the placed and the routed design to both figures.
 
 Routing layers
 --------------

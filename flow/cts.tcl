@@ -43,6 +43,111 @@ clock_tree_synthesis \
   -no_obstruction_aware \
   -repair_clock_nets
 
+# long leaf wires
+# two leaves of the window ingest's gated branch spread their registers over 70 and 78 um along
+# the SRAM wall, and their clock pins reached 70 ps at the slow corner on extracted wires, against
+# 60 at every corner. The tree builder can also hang a register straight on a branch buffer 60 um
+# away. So every register or SRAM clock pin more than 30 um from its buffer, and every leaf whose
+# pins spread over more than 30 um, gets a buffer of its own beside it: far pins move to a new
+# buffer of the same size at their centre, fed from the same net, and a leaf that is still too
+# wide is split along its longer side.
+set leaf_reach [expr {round(30.0 * $micron)}]
+proc tree_load {iterm} {
+  return [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set splits 0
+proc new_leaf {driver iterms} {
+  global block splits
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_reach_$splits]
+  set net [odb::dbNet_create $block clknet_leaf_reach_$splits]
+  incr splits
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[centre $iterms]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  set branches 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[tree_load $iterm]} {
+      incr branches
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} continue
+
+  # pins beyond reach of their buffer
+  lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] > 0 && ($branches > 0 || [llength $far] < [llength $sinks])} {
+    lappend queue [new_leaf $inst $far]
+    continue
+  }
+  if {[llength $far] > 0} {
+    # a leaf with every pin out of reach moves to their centre
+    $inst setLocation {*}[centre $sinks]
+  }
+
+  # a leaf whose pins spread too far is split in two
+  if {$branches > 0 || [llength $sinks] < 2} continue
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {max($width, $height) <= $leaf_reach} continue
+  set points [lsort -integer -index [expr {$width > $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  set near [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]
+  set far [lmap point [lrange $points $half end] {lindex $point 2}]
+  set buffer [new_leaf $inst $far]
+  $inst setLocation {*}[centre $near]
+  lappend queue $inst $buffer
+}
+puts "cts: $splits leaf buffers added to keep every clock pin within 30 um of its buffer"
+
 # SRAM clocks on the register tree
 # each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of ungated registers, so that it is clocked with the registers around it
@@ -161,6 +266,19 @@ estimate_parasitics -placement
 report_corners "cts: after repair"
 report_clock_skew
 report_clock_latency
+
+# worst clock-pin slew over the slow and fast corners; the clock check that the make rule runs
+# after this stage gives each corner, the typical one too
+set worst 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "cts: worst clock-pin slew %.1f ps at %s" $worst $worst_pin]
 
 write_db $build/5_cts.odb
 source flow/report.tcl

@@ -122,9 +122,10 @@ for {set round 1} {$round <= 3 && [worst_of max slow] < 0} {incr round} {
 
 # clock-pin slew, after the setup repair, which stops with EST-0104 once a swap has been made
 # outside it
-# sign-off holds register clock pins to 60 ps at the typical corner, which this
-# session does not load. At the slow corner the leaf buffers of the pins within 12% of the worst
-# slew become SLVT (route-2 had two pins at 67 ps typical, 10% over the limit).
+# the tree is built to 60 ps at the slow corner, which keeps the typical corner under sign-off's
+# limit of 60. Only where a clock pin is still over 60 ps at the slow corner do the leaf
+# buffers of the pins within 12% of the worst slew become SLVT, since a swap moves the clock
+# arrival of every register on the leaf.
 set clock_pins [all_registers -clock_pins]
 set worst_clock_slew 0.0
 foreach pin $clock_pins {
@@ -136,6 +137,7 @@ foreach pin $clock_pins {
 set leaves {}
 foreach pin $clock_pins {
   set slew [get_property $pin slew_max]
+  if {$worst_clock_slew <= 60.0} break
   if {![string is double -strict $slew] || $slew < 0.88 * $worst_clock_slew} continue
   set name [get_full_name $pin]
   set slash [string last / $name]
@@ -199,17 +201,28 @@ proc path_instances {args} {
   return $instances
 }
 
+# hold is mended to 6 ps at both corners, which the chip's flat timing, a few picoseconds worse
+# than the block's own, takes back
+set hold_target 6.0
+
+proc worst_hold_corner {} {
+  set slow [worst_of min slow]
+  set fast [worst_of min fast]
+  return [expr {$slow < $fast ? "slow" : "fast"}]
+}
+
 proc mend_hold {label} {
+  global hold_target
   set gained 0
-  for {set round 0} {$round < 40 && [worst_of min fast] < 0} {incr round} {
-    set before [worst_of min fast]
+  for {set round 0} {$round < 80 && [worst_of min] < $hold_target} {incr round} {
+    set before [worst_of min]
     set changed 0
-    foreach inst [path_instances -path_delay min -scenes fast] {
+    foreach inst [path_instances -path_delay min -scenes [worst_hold_corner]] {
       set target [flavour $inst R]
       if {$target eq ""} continue
       set original [[$inst getMaster] getName]
       swap $inst $target
-      if {[worst_of min fast] > $before && [worst_of max slow] >= 0} {
+      if {[worst_of min] > $before && [worst_of max slow] >= 0} {
         incr gained
         set changed 1
         break

@@ -54,8 +54,12 @@ exec klayout -zz \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# timing on extracted parasitics
+# timing on extracted parasitics, which reach the timer only through a SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts [format "finish %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $corner \

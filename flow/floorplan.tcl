@@ -37,14 +37,12 @@ proc snap_down {value grid} {
 }
 
 # outline
-# the core is sized for 54% utilization, at least 195 um high for a column of four SRAMs,
-# and at most 1.25 times as tall as wide. The height rounds up to 2.16 (8 rows, 45 M4 tracks)
-# and the width to the nearest 0.432 (8 sites, 9 M5 tracks).
-set utilization 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# fixed at RTL freeze: the core was sized then for 54% utilization of the synthesized netlist,
+# with the height rounded up to 2.16 (8 rows, 45 M4 tracks) and the width to 0.432 (8 sites,
+# 9 M5 tracks), and it stays so whatever later synthesis gives
 set pitch 0.432
-set core_height [snap_up [expr {max(195.0, sqrt($core_area))}] 2.16]
-set core_width [snap_down [expr {max($core_area / $core_height, $core_height / 1.25) + $pitch / 2}] $pitch]
+set core_width 223.344
+set core_height 226.80
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

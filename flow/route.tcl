@@ -12,6 +12,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.1
 set_wire_rc -clock -layer M5
 
+# global-route estimate
+# extraction of route-3 gave each layer the platform's resistance and capacitance per micron
+# within a few percent, but the estimate still read 24 ps less delay than extraction on the 100
+# worst paths, from the router's detours and vias. With resistance 15% and capacitance 5%
+# higher, the two agree on average (runs/correlation.rst).
+set handle [open $platform/setRC.tcl]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * 1.15}] -capacitance [expr {$capacitance * 1.05}]
+  }
+}
+close $handle
+
 # global route
 # an overflow stops the stage here, before detailed routing, with the congested cells in the report
 pin_access
@@ -31,13 +44,15 @@ proc report_corners {label} {
 report_corners "route: global"
 
 # repair on global-route parasitics, then hold along the scan chains with scan_en at 1
-# extraction read 67 ps more delay than global-route parasitics on the worst path, and slews over
-# the limit on 325 pins (eco-1, signoff-1), so the repair here keeps that much in hand
+# the correlated estimate still spreads about 25 ps either side of extraction on the worst paths,
+# and slews went over the limit on 325 pins in signoff-1, so setup and slew keep a margin. Hold
+# lost 14 ps at the slow corner and 7 at the fast one from global route to extraction in route-3,
+# and the block keeps 6 ps for the chip's flat timing, so hold is repaired to 25 ps here.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 60 -hold_margin 10 -max_utilization 72 -verbose
+repair_timing -setup -hold -setup_margin 25 -hold_margin 25 -max_utilization 72 -verbose
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_utilization 72 -verbose
+repair_timing -hold -hold_margin 25 -max_utilization 72 -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
@@ -76,8 +91,11 @@ puts "route: $violations violations after detailed routing"
 write_db $build/5_route.odb
 
 # extracted parasitics for the ECO stage, written after the database, since extraction drops
-# the router's patches
+# the router's patches. Extraction alone does not reach the timer, so the report reads the SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
 report_corners "route: detailed, extracted"
 

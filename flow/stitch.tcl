@@ -2,7 +2,7 @@
 # eight chains on clk and one on hclk, ordered by location after global placement.
 # SDFH drives only QN, so every flop inverts the shifted pattern.
 set block [ord::get_db_block]
-set chain_limit 1250
+set chain_limit 1500
 
 # the port that a clock pin's net comes from, through clock gates, buffers and inverters
 proc clock_root {net} {

@@ -3,7 +3,11 @@ set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6
 set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "$build/checks"}]
 set spef $checks/clocks.spef
 set modes {func shift}
-set corners {slow fast}
+set corners {slow typical fast}
+
+# every register and SRAM clock pin, at every corner; the tree is built to this at the slow
+# corner, which bounds the typical corner's limit of the sign-off command
+set clock_pin_slew_limit 60.0
 
 # wires come from extraction of the routed layout, or from the placement estimate of the
 # clock-tree stage for a database that is not yet routed
@@ -83,7 +87,7 @@ if {![info exists ::env(CLOCK_STEP)]} {
     error "$label: no such mode and corner"
   }
   source $platform/liberty_suppressions.tcl
-  foreach lib [concat [kit_libraries [dict get {slow SS fast FF} $corner] $repair_flavours] [list $sram_lib]] {
+  foreach lib [concat [kit_libraries [dict get {slow SS typical TT fast FF} $corner] $repair_flavours] [list $sram_lib]] {
     read_liberty [timer_view $lib]
   }
   read_db $database
@@ -154,12 +158,13 @@ if {![info exists ::env(CLOCK_STEP)]} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "$label: $name comes from [get_full_name $source], not from a connected port"
       }
-      lappend nets [get_nets [[$bterm getNet] getName]]
+      lappend nets [list [get_nets [[$bterm getNet] getName]] 0]
     }
     set drivers [lmap source [get_property $clock sources] {get_full_name $source}]
     set seen [dict create]
+    set gated_sinks [dict create]
     while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
+      lassign [lindex $nets 0] net gated
       set nets [lrange $nets 1 end]
       set key [get_full_name $net]
       if {[dict exists $seen $key]} continue
@@ -174,13 +179,16 @@ if {![info exists ::env(CLOCK_STEP)]} {
             # the tree builder's dummy loads drive no net
             foreach next [get_nets -quiet -of_objects $output] {
               if {$next ne "NULL"} {
-                lappend nets $next
+                lappend nets [list $next [expr {$gated || [string match ICG* $master]}]]
                 lappend drivers [get_full_name $output]
               }
             }
           }
         } elseif {[get_property $pin is_register_clock]} {
           lappend sinks $pin
+          if {$gated} {
+            dict set gated_sinks [get_full_name $pin] 1
+          }
         } else {
           puts "$label: $name reaches [get_full_name $pin] of a $master, not a clock pin"
           incr failures
@@ -233,9 +241,31 @@ if {![info exists ::env(CLOCK_STEP)]} {
     }
     incr failures $over
 
+    # slew at the register and SRAM clock pins
+    set pin_worst 0.0
+    set pin_worst_name ""
+    set pin_over 0
+    foreach pin $sinks {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} continue
+      if {$slew > $pin_worst} {
+        set pin_worst $slew
+        set pin_worst_name [get_full_name $pin]
+      }
+      if {$slew > $clock_pin_slew_limit} {
+        if {[incr pin_over] <= 10} {
+          puts [format "$label: clock pin %s slew %.1f ps over %.1f ps" [get_full_name $pin] $slew $clock_pin_slew_limit]
+        }
+      }
+    }
+    puts [format "$label: %s clock-pin slew worst %.1f ps at %s, %d of %d pins over %.1f ps" \
+      $name $pin_worst $pin_worst_name $pin_over [llength $sinks] $clock_pin_slew_limit]
+    incr failures $pin_over
+
     # insertion delay and its spread over the registers and SRAMs
     set late {}
     set early {}
+    set groups [dict create]
     foreach pin $sinks {
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || $arrival <= 0.0} {
@@ -245,6 +275,27 @@ if {![info exists ::env(CLOCK_STEP)]} {
       }
       lappend late $arrival
       lappend early [get_property $pin arrival_min_rise]
+
+      # groups by unit, with SRAM clock pins and registers behind a clock gate apart
+      set cell [get_cells -of_objects $pin]
+      set unit [lindex [split [get_full_name $cell] .] 0]
+      if {$unit eq [get_full_name $cell]} {
+        set unit "top level"
+      }
+      regsub {\[\d+\]$} $unit {[*]} unit
+      if {[string match fakeram* [get_property $cell ref_name]]} {
+        set group "$unit SRAM"
+      } elseif {[dict exists $gated_sinks [get_full_name $pin]]} {
+        set group "$unit gated"
+      } else {
+        set group $unit
+      }
+      dict lappend groups $group $arrival
+    }
+    foreach group [lsort [dict keys $groups]] {
+      set values [dict get $groups $group]
+      puts [format "$label: %s insertion of %s, %d pins, %.1f to %.1f ps (mean %.1f)" $name $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
     }
     if {[llength $late] == 0} {
       error "$label: $name has no propagated arrival at any clock pin"
