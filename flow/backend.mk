@@ -5,15 +5,15 @@ $(error flow/backend.mk needs flow/flow.mk included before it)
 endif
 
 BACKEND_THREADS := 8
-BACKEND_OPENROAD := FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_splash -threads $(BACKEND_THREADS)
-VIEWS_DIR := build/views
+BACKEND_OPENROAD := FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_THREADS) openroad -exit -no_splash -threads $(BACKEND_THREADS)
+VIEWS_DIR := $(or $(VIEWS),build/views)
 BACKEND_CHECKS := $(FLOW_BUILD)/checks
 
 CTS_INPUTS := $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl $(FLOW_SETUP) $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
-VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) sdc/tmr_shift.sdc sdc/tmr_func_boundary.sdc sdc/tmr_shift_boundary.sdc
 
 .PHONY: layout-picture cts route eco finish views final-check backend-checks backend-checks-selftest scan-shift-selftest check-clocks check-engine-loops check-slvt scan-shift
 
@@ -26,10 +26,15 @@ views: $(VIEWS_DIR)/tmr.lef
 $(FLOW_BUILD)/5_cts.stamp: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 
+# the tree is held to the clock check on placement parasitics, at the typical corner too, before
+# anything is routed
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
 	$(call run_logged,$(BACKEND_OPENROAD) flow/cts.tcl,5_cts)
-	@grep "^cts: after repair" $(FLOW_BUILD)/5_cts.log
+	@grep "^cts: after repair\|^cts: worst clock-pin\|^cts: .* leaf buffers added" $(FLOW_BUILD)/5_cts.log
 	@cat $(FLOW_BUILD)/reports/5_cts_summary.txt
+	@DATABASE=$@ PARASITICS=placement CHECKS=$(FLOW_BUILD)/checks_cts $(BACKEND_OPENROAD) scripts/check_clocks.tcl \
+	  > $(FLOW_BUILD)/5_cts_clocks.log 2>&1 || { grep "^check_clocks\|^Error" $(FLOW_BUILD)/5_cts_clocks.log | tail -20; rm -f $@; exit 1; }
+	@grep "clock-pin slew worst" $(FLOW_BUILD)/5_cts_clocks.log
 
 $(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
@@ -60,15 +65,28 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	@test -s $@ || { echo "flow: $@ was not written"; exit 1; }
 
-# views: one session for the abstract, one for each corner
+# views: one session for each mode and corner, then the abstract, which heads the SDC views with
+# the insertion delay that the timing sessions measured
 $(VIEWS_DIR)/views.stamp: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call content_stamp,$(VIEWS_INPUTS))
 
 $(VIEWS_DIR)/tmr.lef: $(VIEWS_DIR)/views.stamp
-	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=slow $(BACKEND_OPENROAD) flow/views.tcl,7_views_slow)
-	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=fast $(BACKEND_OPENROAD) flow/views.tcl,7_views_fast)
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=func_SS $(BACKEND_OPENROAD) flow/views.tcl,7_views_func_SS)
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=func_FF $(BACKEND_OPENROAD) flow/views.tcl,7_views_func_FF)
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=shift_SS $(BACKEND_OPENROAD) flow/views.tcl,7_views_shift_SS)
+	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=shift_FF $(BACKEND_OPENROAD) flow/views.tcl,7_views_shift_FF)
 	$(call run_logged,VIEWS=$(VIEWS_DIR) VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl,7_views_abstract)
+	@grep -h "^views:" $(addprefix $(FLOW_BUILD)/7_views_,$(addsuffix .log,func_SS func_FF shift_SS shift_FF abstract))
 	@ls $(VIEWS_DIR)
+
+# the views read back as the parent level reads them, and the read-back's own test on bad copies
+.PHONY: read-views read-views-selftest
+
+read-views:
+	VIEWS=$(VIEWS_DIR) CHECKS=$(BACKEND_CHECKS)/read_views openroad -exit -no_splash -threads 1 scripts/read_views.tcl
+
+read-views-selftest:
+	SELFTEST=1 VIEWS=$(VIEWS_DIR) CHECKS=$(BACKEND_CHECKS)/read_views_selftest openroad -exit -no_splash -threads 1 scripts/read_views.tcl
 
 # the project's own checks on the final layout
 # the floorplan check of the placed design, run again on the routed one

@@ -3,22 +3,26 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.result
+start=$SECONDS
+
+# threads, 15 at most at any time
+flow_threads=8
+check_threads=4
+signoff_threads=4
+simulation_threads=3
 
 step() {
     local name=$1
     shift
-    local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed ($((SECONDS - start)) s)"
+    local log=build/ci/$name.log
+    local begin=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        echo "passed $((SECONDS - begin))" > "build/ci/$name.result"
+        echo "ci: $name passed ($((SECONDS - begin)) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-        tail -n 25 "build/ci/$name.log"
+        echo "FAILED $((SECONDS - begin))" > "build/ci/$name.result"
+        echo "ci: $name FAILED ($((SECONDS - begin)) s)"
     fi
 }
 
@@ -27,43 +31,67 @@ signoff_partial() {
     signoff run "$@"
     local code=$?
     local verdict
-    verdict=$(grep -h "^SIGNOFF " "build/ci/$current.log" | tail -n 1)
+    verdict=$(grep -h "^SIGNOFF " "$log" | tail -n 1)
     echo "verdict: $verdict"
     [ $code -eq 0 ] && [[ "$verdict" == "SIGNOFF PARTIAL"* ]]
 }
 
-current=model
+# a step on the placed database fails unrun when this run did not place
+on_placed() {
+    if grep -q "^passed" build/ci/place.result 2>/dev/null; then
+        "$@"
+    else
+        echo "not run: the place step failed"
+        return 1
+    fi
+}
+
 step model make model-test
 
-current=cases
+# the bench reads tests/cases, so they are regenerated before the other steps start
 step cases bash -c 'make cases > /dev/null && git diff --exit-code --stat -- tests/cases'
 
-current=function
-step function signoff_partial signoff/tmr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+# sign-off lane
+step function signoff_partial signoff/tmr.toml --only lock,design,bench,coverage,mutants -j $signoff_threads \
+    --out build/signoff/ci-function &
+signoff_lane=$!
 
-current=latency
-step latency make latency
+# simulation lane
+{
+    step latency make latency TB_THREADS=$simulation_threads
+    step latency-selftest make latency-selftest TB_THREADS=$simulation_threads
+    step fourstate make fourstate
+    step fourstate-selftest make fourstate-selftest
+} &
+simulation_lane=$!
 
-current=latency-selftest
-step latency-selftest make latency-selftest
+# flow lane, then the two floorplan checks side by side; -o keeps each of them from remaking the
+# stage stamps that the other reads
+step place make place FLOW_THREADS=$flow_threads
+step place-check on_placed make -o build/flow/4_place.odb place-check FLOW_THREADS=$check_threads &
+check_lane=$!
+step place-check-selftest on_placed make -o build/flow/4_place.odb place-check-selftest FLOW_THREADS=$check_threads &
+selftest_lane=$!
 
-current=fourstate
-step fourstate make fourstate
+# the early run takes the sign-off lane's threads once the function step is done
+wait $signoff_lane
+step early on_placed signoff_partial signoff/tmr.toml --early build/flow/4_place.odb -j $signoff_threads \
+    --out build/signoff/ci-early
+wait $simulation_lane $check_lane $selftest_lane
 
-current=fourstate-selftest
-step fourstate-selftest make fourstate-selftest
-
-current=place
-step place make place
-
-current=place-check
-step place-check make place-check
-
-current=place-check-selftest
-step place-check-selftest make place-check-selftest
-
-current=early
-step early signoff_partial signoff/tmr.toml --early build/flow/4_place.odb --out build/signoff/ci-early
-
+# verdict
+passed=0
+failed=0
+for name in model cases function latency latency-selftest fourstate fourstate-selftest place place-check \
+    place-check-selftest early; do
+    if grep -q "^passed" "build/ci/$name.result" 2>/dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED, last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log" 2>&1
+    fi
+done
+echo "ci: wall time $((SECONDS - start)) s"
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -52,6 +52,8 @@ verdict &
 command=$!
 
 step views make views BACKEND_THREADS=4
+step read-views make read-views
+step read-views-selftest make read-views-selftest
 step final-check make final-check BACKEND_THREADS=4
 step final-check-selftest make place-check-selftest FLOW_THREADS=4
 step clocks make check-clocks BACKEND_THREADS=4
