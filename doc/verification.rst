@@ -133,7 +133,55 @@ The generator derives the figure from the search that the model performs and fro
 Step latency
 ------------
 
-The step loop is measured by a separate bench, ``latency_tb``, which holds ``tmr_tb`` and watches the design from inside. For each list it counts the cycles from ``step_cost_done`` of the step controller to the next ``first_acc`` of an engine serving that list. A CU start ends the wait, so the gap between the last step of one CU and the first of the next is not counted. The bench runs every case with ``+nostall`` (no gaps and no backpressure), prints the worst figure of each list and fails above 10 cycles. It reads ``step_cost_done`` in ``u_step_controller``, ``first_acc`` and ``acc_list`` in ``gen_engine[i].u_cost_engine``, and the start handshake of ``u_cu_sequencer``. Its parameter ``ENGINES`` must equal that of the design. ``make latency-selftest`` applies ``tb/latency/lengthen.patch``, which adds one register in the row path, to a copy of the RTL and passes only if the check then fails.
+The step loop is measured by a separate bench, ``latency_tb``, which holds ``tmr_tb`` and watches the design from inside. For each list it counts the cycles from ``step_cost_done`` of the step controller to the next ``first_acc`` of an engine serving that list. A CU start ends the wait, so the gap between the last step of one CU and the first of the next is not counted. The bench runs every case with ``+nostall`` (no gaps and no backpressure) and counts the cycles in which ``res_valid`` is high while ``res_ready`` is low. It fails when a step takes more than 10 cycles, when no step was measured, or when a result had to wait. It reads ``step_cost_done`` in ``u_step_controller``, ``first_acc`` and ``acc_list`` in ``gen_engine[i].u_cost_engine``, and the start handshake of ``u_cu_sequencer``. Its parameter ``ENGINES`` must equal that of the design.
+
+Each run prints the worst figure of each list and a line with the number of steps measured and the largest latency seen, for example::
+
+   LATENCY run workload: 828 steps measured, largest latency 10 cycles, 0 cycles of result backpressure
+
+The check runs on the RTL only and cannot run on a netlist. ``step_cost_done`` drives nothing, and no logic of ``tmr`` reads ``first_acc`` or ``acc_list``, so synthesis removes all three with the logic that forms them. The netlists are flat as well, so the hierarchical names through which the bench reaches ``u_step_controller``, the engines and ``u_cu_sequencer`` do not exist there, and the sequencer's ``start_valid`` and ``start_ready`` keep no net of their own. Neither the synthesized nor the final netlist of the current layout contains any of these five names.
+
+.. list-table:: ``make latency`` on the RTL of commit 9c7bbe9
+   :header-rows: 1
+
+   * - Run
+     - Steps measured
+     - Largest latency (cycles)
+   * - ``workload``
+     - 828
+     - 10
+   * - ``sizes``
+     - 155
+     - 10
+   * - ``ic``
+     - 117
+     - 10
+   * - ``edges``
+     - 154
+     - 10
+   * - ``stalls``
+     - 180
+     - 10
+   * - ``regs``
+     - 68
+     - 10
+   * - ``reset_core``
+     - 239
+     - 10
+   * - ``reset_fabric``
+     - 71
+     - 10
+   * - ``reset_both``
+     - 186
+     - 10
+   * - ``commit``
+     - 225
+     - 10
+   * - ``et_off``
+     - 244
+     - 10
+
+No run had a cycle of result backpressure. ``make latency-selftest`` applies ``tb/latency/lengthen.patch``, which adds one register in the row path, to a copy of the RTL and passes only if the check then fails. On that copy the ``workload`` run measures 842 steps with a largest latency of 11 cycles.
 
 Four-state check
 ----------------
@@ -149,11 +197,31 @@ These run on the routed database and its netlist, from ``make signoff`` or one b
 
 ``scripts/check_clocks.tcl`` extracts the parasitics once and then, in one session for each mode and corner, measures for each clock the insertion delay and its spread over the register clock pins, the timer's skew, and the slew at every pin of the tree. It fails on a register that its clock reaches outside the tree, on a tree net without parasitics, on a line of a report that it cannot read, and, where the mode's SDC sets ``set_max_transition -clock_path``, on any tree pin above it.
 
-``scripts/check_engine_loops.tcl`` reports, at the slow corner in ``func``, the worst path of every engine's accumulate, compare and terminate loops, and fails on a negative slack, on a loop path under a timing exception, and on an engine without loop registers.
+``scripts/check_engine_loops.tcl`` times the three loops of each of the eight engines at the slow corner in ``func``, with the mode's OCV derating and clock uncertainty and with parasitics extracted from the routed layout. The loops are set by their registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Start registers
+     - End registers
+   * - accumulate
+     - ``accumulator``
+     - ``accumulator``
+   * - compare
+     - ``center_cost`` of both step machines, ``accumulator``
+     - ``stop``
+   * - terminate (early termination)
+     - ``stop``
+     - ``stop``, and the pass-end and least-cost registers of the step controller that read it
+
+The script searches from each start register the worst path to every end register, so that each pair of registers joined by a path is counted once, at its worst path. Its report (``engine_loops.txt`` in the checks folder) gives for each engine and loop the number of pairs, the number of pairs with less than 50 ps of slack, and the worst path with its slack, its start pin and its end pin. It fails on a missing engine or loop register, on a loop without a timed path, on a register that reaches a loop without a timed path into it, on a slack of zero or less, on a loop path that is not a single-cycle setup check of ``clk``, and on a path pin without extracted parasitics. It also fails when the ``func`` constraints set no global late and early derating or no setup uncertainty on ``clk``.
+
+Exceptions are checked in both modes, with the shift constraints read in a second session. OpenSTA 3.1 has no command that lists the exceptions of a mode, so the script wraps the commands that can take a path out of timing or change its check (false paths, multicycle paths, maximum and minimum delays, case and logic values, disabled arcs, senses and clock groups) while the SDC is read. Each wrapper keeps the objects that it was given and then applies the command unchanged. A path exception fails the check when its ``-from``, its ``-to`` and each ``-through`` can all meet a path of a loop, where a clock counts as ``clk`` and an instance or a net as its pins. A case value, logic value, disabled arc or sense fails it when its pin or that pin's fanout reaches a loop register, a pin between the loop registers, or their clock tree with the enables of its clock gates. Case values on ``scan_en`` are allowed, and clock groups cannot apply because every loop register is clocked by ``clk`` alone, which the script checks. The test is conservative. It can report an exception that no single loop path meets, but it misses none of the wrapped commands that the timer would apply to a loop path, unless the SDC calls them by their ``sta::`` names. The report lists every exception of each mode with its result.
 
 ``scripts/check_slvt.tcl`` counts the SLVT share of the cells and fails above 32%.
 
-``make backend-checks-selftest`` (``scripts/check_selftest.sh``) runs the last three on a missing database, on SDC copies with a clock-path slew limit of 10 ps, with a multicycle path on an accumulator and with a 400 ps clock, and with SLVT limits of 0 and of text.
+``make backend-checks-selftest`` (``scripts/check_selftest.sh``) runs the last three on a missing database, on SDC copies with a clock-path slew limit of 10 ps, with a multicycle path on an accumulator, a case value on an engine's clock-gate enable, a false path from a stop flag in the shift mode and a 400 ps clock, with nine engines expected, and with SLVT limits of 0 and of text. The exception and engine cases of the loop check use the placement estimate of the parasitics, since their faults do not depend on the wires.
 
 The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs again on the routed database as ``make final-check``.
 
