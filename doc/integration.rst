@@ -1,7 +1,103 @@
 KARAWANKS-TMR integration notes
 ===============================
 
-The block is delivered as one flat hard macro, ``tmr``, with GDS, LEF, Liberty at the SS and FF corners, the routed netlist, SPEF and the SDC of each mode. Two instances are planned, one in each decoder core. This page lists what the parent level must provide and what it may assume.
+KARAWANKS-TMR is delivered as one flat ASAP7 hard macro, ``tmr``, of 227.664 by 231.12 um with nine ``fakeram7_64x256`` SRAMs inside. One instance sits in each of the two decoder cores. The block has a core clock ``clk`` (941 ps), an asynchronous fabric clock ``hclk`` (2.5 ns) for its AHB-Lite registers, a core reset and a fabric reset, 503 signal pins on its west, south and east edges, and one supply pair whose pins are the M9 straps. Ports, formats and register behaviour are given in the interface document.
+
+The block is not signed off. The last whole sign-off, signoff-2, ended SIGNOFF OPEN with the clock-pin slew at the typical corner and the data slew of seven pins open (``signoff/pending``). Two layouts are quoted below. The sign-off figures (signoff-2) come from the layout of commit e10e38e. The hand-off views and the figures read from them (views-1) come from the layout of commit dd09eca, which has not been through sign-off. Both sets will be replaced by the figures of the signed-off database and of the views built from it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views``, or into the folder named by ``VIEWS``, from the final database of the flow (``build/flow/6_final.odb`` with its netlist and GDS). It runs ``flow/views.tcl`` in five OpenROAD sessions: one for each mode at each corner, each with only that corner's libraries loaded, and last the abstract. Each corner has a session of its own because, with both corners loaded, the fast view took the slow corner's clock-to-output. The functional session of a corner extracts the parasitics and writes that corner's SPEF, and every timing session reads the SPEF back, since extraction alone does not annotate the timer. The five sessions took 12 to 15 minutes together in views-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - layout
+     - ``tmr.gds``
+     - the GDS of the finishing stage. The SRAMs are empty ``fakeram7_64x256`` cells, as in the kit.
+   * - abstract
+     - ``tmr.lef``
+     - ``CLASS BLOCK`` macro with the pins, per-layer obstructions and an overlap outline (below)
+   * - netlist
+     - ``tmr.v``
+     - the final netlist, scan chains included
+   * - parasitics
+     - ``tmr_SS.spef``, ``tmr_FF.spef``
+     - extracted from the routed layout with the kit's rules
+   * - constraints
+     - ``tmr_func.sdc``, ``tmr_shift.sdc``
+     - the boundary SDC of each mode (``sdc/tmr_func_boundary.sdc``, ``sdc/tmr_shift_boundary.sdc``) in plain SDC commands, headed by the clocks' insertion delay at each corner
+   * - timing models
+     - ``tmr_SS.lib``, ``tmr_FF.lib``, ``tmr_shift_SS.lib``, ``tmr_shift_FF.lib``
+     - Liberty for the functional and the shift mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+
+The abstract is written from the database, not by the stock abstract writer, which covered the keep-out. Every routing and cut layer from M1 to V8 is obstructed over the whole face, less the keep-out and less the signal pins' shapes. M9 holds only the VDD and VSS straps, which are the supply pins, and is left open between them. The outline less the keep-out is an L-shaped polygon on the ``OVERLAP`` layer. It stands last in the ``OBS`` section because the kit's technology LEF defines no ``OVERLAP`` layer, and OpenROAD drops every obstruction that follows an undefined layer in the same section.
+
+Each Liberty view is written by ``write_timing_model`` from the mode's boundary SDC without its ``set_driving_cell``, so that the parent adds its own driver once, and with the flow's derates (5% on-chip variation, 10% on the SRAMs), which the model then carries. The writer's cell area and supply pins are replaced, so each view gives the die area (52,617.704 um²) as its area, a ``voltage_map``, and ``VDD`` and ``VSS`` as ``pg_pin`` groups. There is no typical-corner view.
+
+``make read-views`` reads the set back as a parent level reads it (``scripts/read_views.tcl``): the LEF by a line parser and by OpenROAD with the kit's technology LEF, each Liberty view by a line parser and by OpenSTA in a parent netlist that holds ``tmr`` as one cell, each SDC view against that parent, and the GDS by KLayout. It fails on a missing view, a pin or obstruction in the keep-out, an SDC line that is not a plain SDC command, a Liberty view without scan arcs, and any line that it does not parse. ``make read-views-selftest`` runs it on five bad copies of the views, each of which must fail with its own message. ``make signoff`` runs the views and both targets. In views-1 the read-back passed and the self-test caught all five copies.
+
+Outline and pins
+----------------
+
+The die is 227.664 by 231.12 um (52,618 um²), fixed at RTL freeze (Specification, RTL freeze), with its origin at the south-west corner. The sides below hold for the macro placed in R0. Each interface is spread over its own span of an edge, and each pin is a 0.084 um deep rectangle at the edge, centred on a track of its layer.
+
+.. list-table:: Signal pins in the views-1 abstract (pin centres, um)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+     - Layer
+   * - west
+     - ``win_*``
+     - 131
+     - y 4.572 to 114.156
+     - M4
+   * - west
+     - ``tpl_*``
+     - 131
+     - y 116.988 to 226.524
+     - M4
+   * - east
+     - ``res_*``
+     - 66
+     - y 58.908 to 205.836, below the keep-out
+     - M4
+   * - south
+     - ``cmd_*``
+     - 66
+     - x 6.924 to 105.084
+     - M5
+   * - south
+     - ``rst_n``, ``clk``
+     - 2
+     - x 112.812 and 114.828
+     - M5
+   * - south
+     - ``hresetn``, ``hclk``, ``ahb_*``
+     - 88
+     - x 122.220 to 187.308
+     - M5
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - x 192.444 to 220.716
+     - M5
+
+The nine SRAMs lie in the west and north of the block, under its own grid and its M1 to V8 obstruction. In the dd09eca layout the eight window SRAMs stand in two columns of four from x 12.96 to 104.53 um and from y 38.88 up to the north core edge at 228.96, and the template SRAM stands beside them on the north edge, from x 104.544 to 137.794. The parent needs them only as the largest share of the block's power (see Power) and as empty cells in the GDS.
+
+Keep-out and layers
+-------------------
+
+The 20 by 20 um box from (207.664, 211.12) to the north-east corner (227.664, 231.12) is reserved for the SoC's process and temperature monitor. It is empty on every layer of the block: placement is blocked there, every routing and cut layer is obstructed, the power grid and the rows stop outside it, and no pin lies beside it. The abstract leaves it out of every obstruction and of the overlap outline, so the parent places the monitor there and routes to it. In views-1 the read-back found no pin or obstruction of the abstract in it, and no shape of a layer of the kit's layer table in it in the GDS.
+
+Signals inside the block use M1 to M7, with routing on M2 to M7 and M1 for the cells' pins and rails. M8 and M9 carry only the power grid. Because the abstract obstructs M1 to V8 over the face, the parent can cross the block only on M9, between its straps.
 
 Clocks and resets
 -----------------
@@ -9,62 +105,196 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Requirement
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Uncertainty, setup and hold
    * - ``clk``
-     - 941 ps in functional mode, 10 ns in scan shift. Setup uncertainty 28 ps, hold 8 ps.
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+     - 28 ps, 8 ps
    * - ``hclk``
-     - 2.5 ns in functional mode, 10 ns in scan shift, asynchronous to ``clk``. Setup uncertainty 75 ps, hold 8 ps.
-   * - ``rst_n``
-     - Asynchronous assertion, at least 16 ``clk`` cycles low. The path from the pin to the first synchronizer flop is bounded by ``set_max_delay`` and has no hold check.
-   * - ``hresetn``
-     - Released on an ``hclk`` rising edge, at least 4 ``hclk`` cycles low, timed as an AHB-Lite input with the 1.25 ns budget.
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 75 ps, 8 ps
 
-The partners of the window, template, command and result ports must be reset with ``rst_n``. After a core reset, the first beat accepted on each stream starts a new window or template, the first command accepted is the first CU, and results not accepted before the reset are lost. A source that keeps its position across ``rst_n`` would pair later windows with the wrong commands.
-
-Port timing
------------
-
-Every input is timed as driven by ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. Port budgets count from the mean clock arrival at the block's registers.
+The two clocks meet inside the block only in two-flop synchronizers and two four-phase handshakes (Clock domains and crossings). The boundary SDCs bound each crossing to one ``clk`` period with ``set_max_delay -ignore_clock_latency 941`` and take it out of the hold check. A parent that times the block flat must keep these exceptions.
 
 .. list-table::
    :header-rows: 1
 
+   * - Reset
+     - Assertion and release
+     - Minimum length
+     - Timing at the pin
+   * - ``rst_n``
+     - asserted asynchronously, released through the block's own synchronizer
+     - 16 ``clk`` cycles
+     - ``set_max_delay -ignore_clock_latency 941`` from the pin, no hold check
+   * - ``hresetn``
+     - released on an ``hclk`` rising edge
+     - 4 ``hclk`` cycles
+     - an AHB-Lite input on ``hclk`` with the 1.25 ns budget
+
+The lengths and their derivation are in Interface, Resets, and in Clock domains and crossings, Minimum lengths. The resets may be applied in any order and may overlap.
+
+``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` fall within three ``clk`` cycles after ``rst_n`` falls, so every partner of the window, template, command and result ports must be reset with ``rst_n`` and stop transferring on it. After a core reset the first beat accepted on each stream starts a new window or template, the first command accepted is the first CU, and a result not accepted before the reset is lost. A source that keeps its position across ``rst_n`` would pair later windows with the wrong commands. After ``rst_n`` rises, ``cmd_ready`` stays low until the core has received the committed configuration from the ``hclk`` side, so ``hclk`` must run before the first command can be accepted. After both resets the core is configured with the registers' reset values once both are released. While ``hresetn`` is low, the register slave answers OKAY with ``ahb_hrdata`` of zero and ignores transfers. A transfer in the first ``hclk`` cycle after ``hresetn`` rises is served.
+
+Port timing
+-----------
+
+Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output into 10 fF. A budget is the parent's share of the cycle on a port: for an input, the time from the clock edge at the parent's launching register to the block's pin, and for an output, the time from the block's pin to the parent's capturing register, its setup included. Every minimum delay is 0.
+
+.. list-table:: Budgets of the boundary SDCs
+   :header-rows: 1
+
    * - Ports
-     - Side
-     - Budget in functional mode
+     - Clock
+     - Functional mode
+     - Scan shift
    * - ``win_*``, ``tpl_*``
-     - west
-     - 375 ps in and out, on ``clk``
+     - ``clk``
+     - 375 ps
+     - 4 ns
    * - ``cmd_*``
-     - south
-     - 470 ps in and out, on ``clk``
+     - ``clk``
+     - 470 ps
+     - 4 ns
    * - ``res_*``
-     - east, below the keep-out
-     - 425 ps in and out, on ``clk``
+     - ``clk``
+     - 425 ps
+     - 4 ns
    * - ``ahb_*``, ``hresetn``
-     - south
-     - 1.25 ns in and out, on ``hclk``
-   * - ``scan_*``
-     - south
-     - 40% of the period of the chain's clock
-   * - every port in scan shift
-     -
-     - 40% of 10 ns
+     - ``hclk``
+     - 1.25 ns
+     - 4 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 376.4 ps (40% of the period)
+     - 4 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 1 ns (40% of the period)
+     - 4 ns
+   * - ``scan_en``
+     - ``clk`` and ``hclk``
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - ``clk``
+     - maximum delay 941 ps, no hold check
+     - the same
 
-Keep-out and layers
--------------------
+The SDCs count each budget from the clock edge at the block's ``clk`` or ``hclk`` pin, and the block closed them against its own registers, which see that edge one insertion delay later. The parent must therefore clock its registers on paths to and from the block one mean insertion delay after the block's clock pin, that is, balanced with the block's registers.
 
-A 20 x 20 um area at the north-east corner of the block is empty on every layer and is reserved for the SoC's process and temperature monitor. Signals use M1 to M7. M8 and M9 carry only the power grid, and the supply pins are on M9.
+.. list-table:: Insertion delay from the clock pin to the register clock pins (views-1, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register pins
+     - Mean
+     - Earliest
+     - Latest
+     - Mean with the SDC's driving cell
+   * - ``clk``
+     - SS
+     - 11,696
+     - 293.7
+     - 241.6
+     - 375.3
+     - 354.0
+   * - ``clk``
+     - FF
+     - 11,696
+     - 188.3
+     - 155.3
+     - 242.8
+     - 208.4
+   * - ``hclk``
+     - SS
+     - 483
+     - 183.9
+     - 168.8
+     - 199.7
+     - 206.3
+   * - ``hclk``
+     - FF
+     - 483
+     - 117.6
+     - 108.2
+     - 127.9
+     - 126.8
+
+The figures were measured in views-1 on the layout of commit dd09eca, not on the signed-off database, with extracted parasitics and the views' derates, from an ideal edge at the pin and without the SRAM clock pins. The last column counts from the edge before the SDC's driving cell, as the flow's budgets did. They will be replaced by the figures of the final views, which stand at the head of each SDC view. The Liberty views carry the ``clk`` tree path as well (274.2 to 378.9 ps at SS and 169.9 to 243.4 ps at FF in views-1).
+
+Note that outputs counted from the block's clock pin miss their budgets unless the parent's registers are clocked one insertion delay later. In views-1 at SS, counted from the pin, ``cmd_ready`` misses by 122.0 ps, ``res_data[0]`` by 52.5 ps and ``scan_out[0]`` by 20.8 ps, and with the parent's registers clocked one mean insertion delay later they have 171.7, 241.2 and 272.9 ps. Inputs show the same effect on hold: ``win_tdata[0]`` has -165.4 ps of hold at SS counted from the pin and +128.3 ps with the parent's register clocked one insertion delay later.
+
+Hold margin
+~~~~~~~~~~~
+
+The block's hold is mended to at least +6 ps at SS and FF, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. This is the block's design rule. signoff-2 predates it and reads +2.6 ps at FF and +4.3 ps at SS in the functional mode. The final figure will come from the sign-off record of the signed-off database.
 
 Power
 -----
 
-The block's supply pins are its M9 straps: 1.6 um wide, VDD and VSS alternating, one pair every 21.6 um across the die, running north to south. The parent grid must join every strap, with a connection point at least every 43.2 um along it. The block's static IR-drop figure is computed with exactly these points as its sources: the first at 21.6 um from the strap's south end and then every 43.2 um, 55 points on each net (``scripts/power_sources.tcl`` prints them from the power grid). A sparser connection raises the drop inside the block above the signed-off figure. Below M9 the block carries its own mesh (M8 every 21.6 um, M7 every 10.8 um, M5 and M6 every 5.4 um) down to the M1 and M2 rails.
+The block has one supply, VDD with VSS. Its supply pins are 11 VDD and 11 VSS straps on M9, 1.6 um wide and running north to south, one pair every 21.6 um, with VDD centred at x = 7.36 + 21.6k and VSS at x = 4.16 + 21.6k um (k from 0 to 10). They run from y 2.151 to 228.969 um, except the eastmost pair, which ends at 210.12 below the keep-out. Below M9 the block carries its own mesh (M8 every 21.6 um, M7 every 10.8 um, M5 and M6 every 5.4 um) down to the M1 and M2 rails (``flow/pdn.tcl``).
 
-Views and clock latency
------------------------
+The parent grid must meet each M9 strap at least every 43.2 um along it. The block's static IR drop was computed with exactly these points as its sources: the first 21.6 um from the strap's south end and then every 43.2 um, five on each strap and 55 on each net. The ``[power]`` table of ``signoff/tmr.toml`` lists them, and ``scripts/power_sources.tcl`` prints them from the power grid. A sparser connection raises the drop inside the block above the figure below.
 
-``make views`` writes the hand-off views into ``build/views``: ``tmr.gds``, ``tmr.lef`` (abstract with the occupied layers bloated), ``tmr.v`` (routed netlist), ``tmr_SS.lib`` and ``tmr_FF.lib`` with ``tmr_SS.spef`` and ``tmr_FF.spef``, and ``tmr_func.sdc`` and ``tmr_shift.sdc``. Each Liberty view is written in a session that has only its own corner loaded, since with both loaded the fast view took the slow clock-to-output, and from a copy of the functional SDC without ``set_driving_cell`` (``tmr_func_model.sdc``), so that the parent adds its own driver once. The SRAMs are black boxes in the GDS, as in the kit.
+signoff-2 measured a static IR drop of 1.62% (11.3 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%.
 
-In the signoff-1 run the mean clock arrival at the block's ``clk`` registers was 360 ps at SS, 263 ps at TT and 210 ps at FF, and at its ``hclk`` registers 206, 155 and 127 ps. A parent tree should deliver the clock to the block's pins that much earlier than to its own registers on paths to and from the block; the port budgets of the block already count from these mean arrivals.
+On the testbench's workload run (Verification, Runs) signoff-2 reports 95.2 mW for the block, of which 54.3 mW in the SRAMs, 13.3 mW in the clock network and 1.24 mW of leakage. The SRAM has a typical-only model, so every figure that rests on it is an estimate: the power, the IR drop, and the clock insertion delays in the part that the SRAM clock pins load.
+
+Scan
+----
+
+The block has nine scan chains, stitched by location after global placement. Every flip-flop is an SDFH scan flop, which drives only QN, so each flop inverts the pattern that it shifts and a chain's output is inverted when the chain holds an odd number of flops. SRAMs and clock gates are not scanned. With ``scan_en`` at 1 every flop takes its scan input and every clock gate is open. Both clocks shift at 100 MHz (10 ns).
+
+.. list-table:: Chains of the final netlist (signoff-2)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops per chain
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 1,461 to 1,464
+   * - 8
+     - ``hclk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 483
+
+A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at most 1,500 flops a chain (Floorplan, Scan). In signoff-2 a pseudo-random pattern shifted through every chain of the final netlist with no wrong bit in 2,992 cycles (``scripts/scan_shift/run.sh``).
+
+.. list-table:: Timing models by mode
+   :header-rows: 1
+
+   * - Liberty views
+     - Mode
+     - SDC view
+     - ``scan_en``
+   * - ``tmr_SS.lib``, ``tmr_FF.lib``
+     - functional, ``clk`` at 941 ps and ``hclk`` at 2.5 ns
+     - ``tmr_func.sdc``
+     - held at 0, no arcs
+   * - ``tmr_shift_SS.lib``, ``tmr_shift_FF.lib``
+     - scan at 10 ns on both clocks, shift and capture
+     - ``tmr_shift.sdc``
+     - free, with setup and hold arcs on ``clk`` and ``hclk``
+
+``scan_en`` reaches every scan flop and clock gate, and its path is long. The shift views give it 2,723.7 ps of setup to ``clk`` at SS and 2,112.0 ps at FF (views-1), so it must settle that long before the next ``clk`` edge. Within the 10 ns test clock and its 4 ns budget this leaves 3,248 ps at SS.
+
+What was not checked
+--------------------
+
+- The views were built from the dd09eca layout, which has not been through sign-off, and the sign-off figures above come from the e10e38e layout. Neither set describes the database that will be signed off.
+- ``scan_en`` is held constant in both sign-off SDCs, so its path is in no sign-off check. The shift views carry its arcs, but no budget for it was signed off.
+- The views carry the block's own derates. A parent that derates the block's arcs again counts them twice, so the ``tmr`` cell must be left out of the parent's cell derates.
+- The model writer gives one delay table for each output arc, so the output hold margins come from late delays and are optimistic by the early-to-late spread, which was not measured.
+- The LEF was read by OpenROAD and by the project's parser only. No parent has been placed or routed with it, and no flat timing of a parent with the block has been run.
+- The SS and FF SPEFs come from one extraction, since the kit's rules have a single corner. The read-back read only the SPEF headers and the module line of the netlist.
+- The GDS holds two layers outside the kit's layer table, written by the finishing stage and left in place: the die outline on 235/0 and, on 31/0, the placement blockage over the keep-out.
+- The IR drop counts 3 mW for each SRAM, as the specification asks, while the power analysis gives the nine SRAMs 54.3 mW together (signoff-2). Both rest on the typical-only SRAM model.

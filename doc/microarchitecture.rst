@@ -88,7 +88,7 @@ With eight engines a diamond step takes one pass in a uni-predicted CU and one o
 Row streams, taps and local select
 ----------------------------------
 
-``window_store`` addresses the L0 SRAMs with the row of group 0 and the L1 SRAMs with the row of group 1. In a uni-predicted CU both groups read the same rows, and the list of each stream is selected after the read-data registers. ``row_aligner`` cuts 24 samples from column ``clamp(6+cx, 0, 12)``, which hold every column that a candidate within 2 of the center can read. An engine's candidate starts at local column ``8+x-start`` (0 to 4) of the span: left-part samples are span columns ``local`` to ``local+3``, top phase 0 columns ``local+4`` to ``local+11`` and phase 1 columns ``local+12`` to ``local+19``.
+``window_store`` addresses the L0 SRAMs with the row of group 0 and the L1 SRAMs with the row of group 1. In a uni-predicted CU both groups read the same rows, and the list of each stream is selected after the read-data registers. The select of each stream comes from a register of its own, loaded a cycle after the CU's list mask, and is placed beside the stream's multiplexers in the channel. ``row_aligner`` cuts 24 samples from column ``clamp(6+cx, 0, 12)``, which hold every column that a candidate within 2 of the center can read. An engine's candidate starts at local column ``8+x-start`` (0 to 4) of the span: left-part samples are span columns ``local`` to ``local+3``, top phase 0 columns ``local+4`` to ``local+11`` and phase 1 columns ``local+12`` to ``local+19``.
 
 ``template_queue`` loads the eight words of the CU's template into the template register in the eight cycles after the start, and template writes wait through ``write_ready`` meanwhile. The center pass starts in the same cycle as the first read, and template word ``k`` is in the register by the cycle in which the first slot that needs it is at the align stage, so the load adds no cycles to a CU. Each group has a shift register of nine 8-sample stages. Stage ``2k`` is tap ``k``, which carries template row ``t0+2-k`` for candidates at ``dy = k-2``, where ``t0`` is the template row of a candidate at ``dy = 0`` in the current slot. A new template row enters at the tap of the pass's lowest ``dy`` (the taps before it are unused in that pass), always starting with row -4. During two-slot rows the register moves one stage a slot, so an odd stage holds the other half of the row ahead of it. During one-slot rows it moves two stages a slot. Each engine takes the tap of its own ``dy``.
 
