@@ -1,49 +1,51 @@
 Floorplan
 =========
 
-KARAWANKS-TMR is placed as one flat ASAP7 block of about 229 by 231 um. The eight window SRAMs stand as a wall at the west, the template SRAM sits at the north edge beside the wall, and the engines, the step controller and the compensation unit fill the open area to the east. A 20 by 20 um corner at the north-east is left empty for the SoC's process and temperature monitor. The flow scripts in ``flow/`` build this floorplan from the synthesized netlist, and ``scripts/check_floorplan.tcl`` holds the placed design to it.
+KARAWANKS-TMR is placed as one flat ASAP7 block of about 228 by 231 um. The eight window SRAMs stand as a wall at the west, the template SRAM sits at the north edge beside the wall, and the engines, the step controller and the compensation unit fill the open area to the east. A 20 by 20 um corner at the north-east is left empty for the SoC's process and temperature monitor. The flow scripts in ``flow/`` build this floorplan from the synthesized netlist, and ``scripts/check_floorplan.tcl`` holds the placed design to it.
 
-All sizes are in micrometres. Measured figures come from the run records in ``runs/``, from place-5 unless another run is named.
+All sizes are in micrometres. Every measured figure names the run that gave it. place-11 is the placement of the RTL of commit 9c7bbe9 with the frozen outline, and cts-3 is its clock tree. Positions of place-11 were read from its placed database.
 
 Outline
 -------
 
-The outline is sized once from the first synthesis of the full design and is fixed at RTL freeze. The core area is the area of cells and macros from the synthesized netlist divided by the starting utilization of 54%:
+The outline was sized from the synthesized netlist at RTL freeze (Specification, RTL freeze) and is fixed since then. ``flow/floorplan.tcl`` sets the figures below and no longer derives them from each synthesis. The core area was the area of cells and macros at the freeze divided by the starting utilization of 54%:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells, synthesized (measured)
-     - 13,499 um2
+   * - standard cells, synthesized at RTL freeze
+     - 13,336.7 um2
    * - SRAMs, 9 x 33.25 x 46.8
-     - 14,005 um2
+     - 14,004.9 um2
    * - core area at 54%
-     - 50,933 um2
+     - 50,633 um2
    * - side of a square core
-     - 225.7
+     - 225.0
    * - core height, rounded up to 2.16 (8 rows, 45 M4 tracks)
      - 226.80
-   * - core width, area over height, rounded to 0.432 (8 sites, 9 M5 tracks)
-     - 224.64
+   * - core width, area over height, rounded up to 0.432 (8 sites, 9 M5 tracks)
+     - 223.344
    * - core margin on each side
      - 2.16
    * - die
-     - 228.96 x 231.12
+     - 227.664 x 231.12 (52,618 um2)
    * - aspect ratio
-     - 1.009 (at most 1.25)
-   * - utilization of the synthesized netlist
+     - 1.015 (at most 1.25)
+   * - utilization at RTL freeze
      - 54.0%
 
 A column of four SRAMs is 4 x 46.8 + 3 x 0.96 = 190.08 tall, so the core must be at least 195 high. The square core derived above is higher than that. Had it been lower, the core would have been made 195 high and at least 195 / 1.25 = 156 wide, and utilization would have dropped below 54%.
+
+A later synthesis does not move the outline. The netlist of place-11, with the row stream select registers added after the freeze, has 13,178.9 um2 of cells and starts at 53.7%. The floorplan check accepts a starting utilization from 52% to 56% and fails on any outline other than the frozen one.
 
 Macros
 ------
 
 Each fakeram7_64x256 has all its signal pins on M4 along one vertical edge and obstructs M1 to M4 over its whole area. The macros are found by name: the window SRAMs match ``*window_store*gen_list[L].gen_bank[B].gen_half[H]*u_macro`` and the template SRAM matches ``*template_queue*u_macro``. List 0 fills the outer column and list 1 the inner column, each from north to south in the order bank 0 low, bank 0 high, bank 1 low, bank 1 high. Both halves of a bank are neighbours, so a row read at one address leaves the wall from one place.
 
-.. list-table::
+.. list-table:: Macros of place-11, fixed
    :header-rows: 1
 
    * - Macros
@@ -54,12 +56,12 @@ Each fakeram7_64x256 has all its signal pins on M4 along one vertical edge and o
    * - list 0, outer column
      - MY
      - 12.960
-     - 182.160, 135.360, 88.560, 41.760
+     - 182.160, 134.400, 86.640, 38.880
      - east, into the channel
    * - list 1, inner column
      - R0
      - 71.280
-     - 182.160, 135.360, 88.560, 41.760
+     - 182.160, 134.400, 86.640, 38.880
      - west, into the channel
    * - template SRAM
      - MY
@@ -67,14 +69,14 @@ Each fakeram7_64x256 has all its signal pins on M4 along one vertical edge and o
      - 182.160
      - east, toward the engines
 
-The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. So far global placement puts only about 300 cells there, mostly port buffers, and draws the window ingest registers into the channel and the template ingest registers east of the wall (place-6), so the strip can be narrowed when the outline is fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row aligners and the hold buffers that the SRAM inputs need at the fast corner. In place-6 the window store's registers sit in it (mean x 55.7), while global placement put the row aligners just east of the inner column (mean x 107), so the read data crosses the inner column before it is aligned. The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. The SRAMs of a column stand 0.96 apart, also a multiple of 0.048: the lowest read-data pin of the macro lies only 0.048 above its south edge, and with the macros abutted the router could not keep that pin's M4 wire far enough from the macro below (the last markers of route-detail-1). Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
+The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. In place-11 the strip holds 247 cells beside the wall, 206 of them port buffers and none a flip-flop. Global placement draws the window ingest registers into the channel (mean x 56.9) and the template ingest registers east of the template SRAM (mean x 147.5). The strip kept its width when the outline was fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row multiplexers and the hold buffers that the SRAM inputs need at the fast corner. In place-11 the window store's registers sit in it (mean x 56.4), and so do the row multiplexers that the stream selects drive (Placement), while the row aligners' output registers stand just east of the inner column (mean x 105.6). The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. The SRAMs of a column stand 0.96 apart, also a multiple of 0.048: the lowest read-data pin of the macro lies only 0.048 above its south edge, and with the macros abutted the router could not keep that pin's M4 wire far enough from the macro below (the last markers of route-detail-1). Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
 
-Under the wall a band 39.6 high (from 2.16 to 41.76) is left for standard cells, which joins the west strip and the channel to the rest of the core. Rows are cut 2 um around each macro.
+Under the wall a band 36.72 high (from 2.16 to 38.88) is left for standard cells, which joins the west strip and the channel to the rest of the core. Rows are cut 2 um around each macro.
 
 Keep-out
 --------
 
-The box from (208.96, 211.12) to the die corner (228.96, 231.12) is blocked for placement by a placement blockage, and for routing by an obstruction on every routing and cut layer of the technology. The power grid stops outside it, and the rows that reach into it are shortened to end at its west side. No pin lies beside it.
+The box from (207.664, 211.12) to the die corner (227.664, 231.12) is blocked for placement by a placement blockage, and for routing by an obstruction on every routing and cut layer of the technology. The power grid stops outside it, and the rows that reach into it are shortened to end at its west side. No pin lies beside it.
 
 Pins
 ----
@@ -107,25 +109,25 @@ Each interface is spread evenly over its own span of an edge, in bus order, with
    * - south
      - ``cmd_*``
      - 66
-     - 6.2 to 106.5
+     - 6.2 to 105.8
      - M5
    * - south
      - ``rst_n``, ``clk``
      - 2
-     - 112.5 to 116.5, at the middle of the edge
+     - 111.8 to 115.8, at the middle of the edge
      - M5
    * - south
      - ``hresetn``, ``hclk``, ``ahb_*``
      - 88
-     - 122.5 to 189.0
+     - 121.8 to 187.7
      - M5
    * - south
      - ``scan_*``
      - 19
-     - 193.0 to 222.8
+     - 191.7 to 221.5
      - M5
 
-The window pins take the south half of the west edge and the template pins the north half, next to the template SRAM that they fill. ``clk`` enters at the middle of the south edge, so that no branch of its tree is more than about 115 across and 231 up from the root. The pitch is at least 0.76 on every span, well above the two-track minimum of 0.096.
+The window pins take the south half of the west edge and the template pins the north half, next to the template SRAM that they fill. ``clk`` enters at the middle of the south edge, so that no branch of its tree is more than about 115 across and 231 up from the root. In place-11 neighbouring pins stand at least 0.72 apart (on the span of the register port), well above the two-track minimum of 0.096.
 
 Power grid
 ----------
@@ -173,43 +175,109 @@ The block has one supply, VDD with VSS, and its supply pins are the M9 straps. M
 
 Vias join each layer to the next one in the grid: M1 to M2, M2 to M5 through V2 to V4, then M5, M6, M7, M8 and M9 in turn. The V6 cuts between M6 and M7 are placed at a pitch of 0.078 and the V8 cuts between M8 and M9 at 0.114, because the default arrays break the cut spacing of the technology (45 and 57 nm). The SRAMs' supply pins are horizontal M4 bars across each macro, and the core's M5 straps run over the macros and drop onto them through V4, so each SRAM is fed at every strap that crosses it, about six VDD straps per macro.
 
-The grid ends at the rows of the keep-out and never enters it. Static IR drop has not been analysed yet. It is judged at sign-off, with 3 mW counted for each SRAM and the parent grid's connection points on the M9 straps as the sources, against 3% of the supply.
+The grid ends at the rows of the keep-out and never enters it. Static IR drop is judged at sign-off, with 3 mW counted for each SRAM and the parent grid's connection points on the M9 straps as the sources, against 3% of the supply. signoff-2 measured 1.62% (11.35 mV) on the layout of commit e10e38e, which has the same outline and grid.
 
-Clocks
-------
+Placement
+---------
 
-``clk`` runs at 941 ps and ``hclk`` at 2.5 ns in functional mode, both at 10 ns in scan shift. Both enter on the south edge at its middle.
+Global placement is timing-driven and leaves the pins where the floorplan put them. Its target density is 0.62, a little above the share of the core that the cells fill once scan and repair are in (56.8% in place-11, as the floorplan check reads it).
 
-.. list-table::
-   :header-rows: 1
+Each row aligner takes its row stream select from a register of its own in the step controller (``u_step_controller.read_source0`` and ``read_source1``), which drives the aligner's row multiplexers in the channel. Global placement weighs that net too lightly to draw the register to its loads, so ``flow/place.tcl`` moves each register to the centre of its loads right after global placement. The long wire from the list mask in the engine area then ends at the register and has a cycle of its own (Design review, finding C5). place-11 moved the two registers to (58.4, 132.7) and (56.5, 146.2), in the channel.
 
-   * - Clock
-     - Sinks (measured)
-     - Gated
-   * - ``clk``
-     - 11,695 flip-flops, 9 SRAMs, 13 clock gates
-     - each engine, each row aligner, each ingest path and the compensation unit behind its own ``clock_gate``
-   * - ``hclk``
-     - 483 flip-flops
-     - none
+The scan chains are then stitched (Scan). Every constant input gets a tie cell of its own beside it, because a single tie cell drove all 709 constant inputs across the die with 11.58 ns of slew in signoff-1. The ports are buffered, slew and capacitance are repaired, and setup is repaired with a margin of 10 ps, since the clock tree and routing take some of it back.
 
-The clock tree is not built yet, and all timing so far uses ideal clocks. The tree is to be built with its wires estimated on M5 (19 ohm per mm against the platform's 51 for clock wires), and with the SRAM clock pins hung on the register tree once it stands, so that the SRAMs are not clocked ahead of their registers.
+The slow corner in functional mode is timed with scan flops, clock gates, 5% derates, 10% on the SRAMs and 28 ps of uncertainty, with ideal clocks and estimated wires. In place-11 no endpoint fails. The worst is ``gen_engine[4].u_cost_engine.accumulate_value[15]`` at 10.4 ps, the design has 115,957 cells (14,575.4 um2), and 0.2% of them are SLVT. Hold reads -11.2 ps with ideal clocks and is repaired after the clock tree.
+
+The accumulate, compare and terminate loop of every engine, taken as the paths that end on its ``accumulator`` and ``stop`` registers, has from 61.7 ps (engine 0) to 229.4 ps (engine 6) of slack in place-11, and no exception touches it. ``build/flow/reports/4_place_engines.txt`` lists each engine's worst loop path and its worst path overall.
 
 Scan
 ----
 
 After the floorplan every flip-flop becomes the SDFH scan flop of the same drive and threshold voltage. SDFH drives only QN, as the DFFHQN that synthesis maps to, so the data path keeps its polarity, and each flop inverts the pattern that it shifts. After global placement the flops are stitched by location: eight chains on ``clk``, in stripes of equal length from west to east, each running north along the west half of its stripe and back south along the east half, and one chain on ``hclk``. A synchronizer's first stage is always followed in its chain by its own second stage, so it feeds nothing else and never ends a chain. SRAMs and clock gates are not scanned.
 
-A chain holds at most 1,500 flops, and the eight ``clk`` chains differ by at most 8 flops, so that they share the shift time. The first plan allowed 1,250 flops a chain, for the first estimate of 50,000 cells. The design has 11,697 flops on ``clk``, so each ``clk`` chain holds about 1,462, which shift in 14.6 us at 100 MHz. The floorplan check holds the placed and the routed design to both figures.
+A chain holds at most 1,500 flops, and the eight ``clk`` chains differ by at most 8 flops, so that they share the shift time. The first plan allowed 1,250 flops a chain, for the first estimate of 50,000 cells. The design has 11,697 flops on ``clk``, and the ``clk`` chains of place-11 hold 1,461 to 1,464 each, which shift in 14.6 us at 100 MHz. The floorplan check holds the placed and the routed design to both figures.
 
-Routing layers
---------------
+Clocks
+------
 
-Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells' pins and rails only. The flow sets these in ``flow/setup.tcl``, and the check reads them back from the database.
+``clk`` runs at 941 ps and ``hclk`` at 2.5 ns in functional mode, both at 10 ns in scan shift. Both enter near the middle of the south edge.
 
-Timing at placement
--------------------
+.. list-table::
+   :header-rows: 1
 
-After global placement, port buffering, electrical repair and setup repair, the slow corner in functional mode is timed with scan flops, clock gates, 5% derates, 10% on the SRAMs and 28 ps of uncertainty, with ideal clocks and estimated wires. The worst endpoint is the output ``res_valid`` at -2.7 ps, whose path runs from the core reset register through the reset's buffer tree to a gate in ``result_port`` and on to the east edge. Every other endpoint has at least 9.7 ps. SLVT cells are 0.3% of the cells.
+   * - Clock
+     - Sinks in place-11
+     - Gated
+   * - ``clk``
+     - 11,697 flip-flops, 9 SRAMs, 13 clock gates
+     - each engine, each row aligner, each ingest path and the compensation unit behind its own ``clock_gate``
+   * - ``hclk``
+     - 483 flip-flops
+     - none
 
-The accumulate, compare and terminate loop of every engine, taken as the paths that end on its ``accumulator`` and ``stop`` registers, has from 29.9 ps (engine 4) to 197.0 ps (engine 6) of slack, and no exception touches it. ``build/flow/reports/4_place_engines.txt`` lists each engine's worst loop path and its worst path overall.
+``flow/cts.tcl`` builds both trees on the placed design with the clock wires estimated on M5 (19 ohm/um in place of the platform's 51 ohm/um for clock wires), the layer that the trunks use. The SRAM clock pins are taken off the clock net first, because the tree builder would give them a macro tree of their own, clocked well ahead of the registers. The branch buffers are placed without regard to the SRAMs and legalized afterwards, so that those over the wall stay in the channel. Once the register tree stands, each SRAM gets a leaf buffer beside its clock pin, outside the macro's halo, fed from the net above the nearest leaf buffer of ungated registers.
+
+The register clock pins of a leaf that lie further than 30 um from its buffer are then moved to a new leaf buffer at their centre, and a leaf whose pins spread over more than 30 um is split in two along its longer side, until every clock pin is within 30 um of its buffer. The SRAM leaf buffers stand beside their pins. Two leaves of the window ingest spread over 70 and 78 um had clock pins at 70 ps at SS on extracted parasitics in route-3, and in the first tree of place-11 one engine register hung 63 um from a branch buffer at 76.4 ps. cts-3 added two leaf buffers this way.
+
+The tree is built to at most 60 ps at every clock pin at SS. The sign-off limit of 60 ps applies at the typical corner, where slews are lower, so a tree that meets 60 ps at SS stays under the limit at TT. The make rule of the clock stage runs ``scripts/check_clocks.tcl`` on the new tree in both modes at SS, TT and FF, and stops before routing on any clock pin over 60 ps. After the tree, setup and hold are repaired at SS and FF together with margins of 10 ps, and hold again with ``scan_en`` at 1 for the shift paths.
+
+.. list-table:: cts-3 on place-11, functional mode, placement parasitics (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - worst clock-pin slew, ``clk``
+     - 40.4
+     - 32.6
+     - 29.3
+   * - ``clk`` insertion, every clock pin
+     - 363.9 to 464.3
+     - 264.0 to 342.9
+     - 207.5 to 274.6
+   * - ``clk`` insertion, the nine SRAM clock pins
+     - 431.3 to 464.3
+     - 315.9 to 342.9
+     - 250.5 to 274.6
+   * - ``clk`` skew
+     - 100.4
+     - 79.0
+     - 67.1
+   * - worst clock-pin slew, ``hclk``
+     - 19.5
+     - 13.6
+     - 10.8
+   * - ``hclk`` insertion
+     - 261.8 to 268.8
+     - 196.3 to 201.4
+     - 159.7 to 164.1
+
+At SS the registers of ``clk`` span 363.9 to 442.0 ps, and the SRAM clock pins come last, 9 to 42 ps after the mean register arrival of 422.4 ps, and 24 ps after it on average. The late SRAM clock adds to the setup of the paths into the SRAMs and to the hold of the read-data registers. It is taken from the hold of the SRAM inputs, whose hold time is 50 ps and which the repair after the tree mends with hold buffers at the fast corner, and from the setup of the SRAM read data into the read-data registers. The skew of ``clk`` is not brought within 60 ps, and every repair times each path with the clock arrivals as built. After repair cts-3 reads 10.0 ps of setup at SS and 16.8 ps (SS) and 9.5 ps (FF) of hold. The worst slew inside the tree, 121.0 ps at SS, is at the first buffer, about 78 um north of the ``clk`` pin, on the wire that the SDC's driving cell drives. The SDC sets no clock-path slew limit, so the check reports that pin and holds only the clock pins.
+
+These figures rest on placement parasitics. The figures of the routed tree on extracted parasitics will be given in the run record of signoff-3.
+
+Routing
+-------
+
+Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells' pins and rails only. The flow sets these in ``flow/setup.tcl``, and the check reads them back from the database. Global routing derates every layer from M2 to M7 by 0.1 in place of the platform's 0.25, which left 209 overflows at the pin walls of the window SRAMs.
+
+The routing stage repairs on global-route parasitics before the detailed route. The estimate is scaled to agree with extraction, with the platform's resistance of M2 to M7 raised by 15% and its capacitance by 5%. On the 100 worst endpoints of route-3, this moved the estimate's mean slack from 24.0 ps above extraction to 7.8 ps below it (correlation-1). The repair keeps margins for what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair at global route
+     - Margin
+     - Reason
+   * - setup
+     - 25 ps
+     - The scaled estimate still spreads about 25 ps either side of extraction path by path (correlation-1, -32.7 to +24.6 ps from 10% to 90%).
+   * - hold
+     - 15 ps
+     - route-2 lost 5.4 ps of hold at FF from global route to extraction (eco-1), and the block keeps 6 ps for the chip's flat timing (Integration notes, Hold margin). A margin of 25 ps asked for a hold buffer on 11,454 endpoints, nearly every scan input, in route-4, which was stopped there.
+   * - slew and capacitance
+     - 20%
+     - Data slews went over the limit on 325 pins in signoff-1.
+
+route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF, by threshold swaps only.

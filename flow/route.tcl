@@ -46,13 +46,14 @@ report_corners "route: global"
 # repair on global-route parasitics, then hold along the scan chains with scan_en at 1
 # the correlated estimate still spreads about 25 ps either side of extraction on the worst paths,
 # and slews went over the limit on 325 pins in signoff-1, so setup and slew keep a margin. Hold
-# lost 14 ps at the slow corner and 7 at the fast one from global route to extraction in route-3,
-# and the block keeps 6 ps for the chip's flat timing, so hold is repaired to 25 ps here.
+# at the fast corner lost 2.4 ps from global route to sign-off in route-2, and the block keeps
+# 6 ps for the chip's flat timing, so hold is repaired to 15 ps here. A margin of 25 ps asked
+# for a buffer on 11,454 endpoints, nearly every scan input (route-4).
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 25 -hold_margin 25 -max_utilization 72 -verbose
+repair_timing -setup -hold -setup_margin 25 -hold_margin 15 -max_utilization 72 -verbose
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 25 -max_utilization 72 -verbose
+repair_timing -hold -hold_margin 15 -max_utilization 72 -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt

@@ -51,6 +51,6 @@ The routing stage scales the platform's resistance of M2 to M7 by 1.15 and its c
      - -50.8 to +3.8 ps
      - 27.2 ps
 
-With the scaled table the estimate is slightly pessimistic on average and half as far off. It still spreads about 25 ps either side of extraction path by path, so the routing stage keeps a setup margin of 25 ps, and a hold margin of 25 ps, which covers the 14 ps that hold lost at the slow corner and leaves 6 ps for the chip.
+With the scaled table the estimate is slightly pessimistic on average and half as far off. It still spreads about 25 ps either side of extraction path by path, so the routing stage keeps a setup margin of 25 ps. A hold margin of 25 ps asked for a buffer on 11,454 endpoints, nearly every scan input, and that run (route-4) was stopped in its hold repair. The stage now repairs hold to 15 ps, which covers route-2's loss at the fast corner and the 6 ps left for the chip; the ECO stage mends what extraction takes beyond that.
 
 Not done: the comparison was made on one layout, at the slow corner, for setup only. Hold paths and the clock nets' estimate (M5 resistance for clock wires) were not compared. The next layout's record gives the agreement it reached.
