@@ -55,7 +55,10 @@ repair_timing -setup -hold -setup_margin 25 -hold_margin 15 -max_utilization 72 
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_utilization 72 -verbose
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+
+# repair buffers on wires over the template SRAM and the inner column's top lie up to 33 um from
+# the nearest row, past the default reach of 500 sites and 100 rows (DPL-0036 in route-5)
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 check_placement
 estimate_parasitics -global_routing
