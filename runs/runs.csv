@@ -18,3 +18,11 @@ signoff-1,2026-12-25,2f0b24f,signoff,10.0,0.0,2.6,0,0,15591.9,125170
 eco-2,2026-12-25,e10e38e,eco,10.0,0.0,2.6,-,0,-,125170
 signoff-2,2026-12-25,e10e38e,signoff,10.0,0.0,2.6,0,0,15591.9,125170
 place-10,2026-12-25,dd09eca,place,8.5,0.0,-11.6,-,-,14703.0,117793
+correlation-1,2026-12-25,dd09eca,route (estimate against extraction),-39.5,-,-,-,-,-,-
+views-1,2026-12-25,dd09eca,views,-,-,-,-,-,-,-
+place-11,2026-12-25,9c7bbe9,place,10.4,0.0,-11.2,-,-,14575.4,115957
+cts-3a,2026-12-25,uncommitted,cts (failed the clock check),10.3,0.0,9.5,-,-,15418.2,123127
+cts-3,2026-12-25,a5a00bc,cts,10.0,0.0,9.5,-,-,15417.5,123114
+route-4,2026-12-25,a5a00bc,route (stopped in hold repair),-,-,-,0,-,-,-
+route-5,2026-12-25,7c525eb,route (stopped in detailed placement),-,-,-,0,-,-,-
+ci-1,2026-12-25,7c525eb,ci,-,-,-,-,-,-,-
