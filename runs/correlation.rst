@@ -53,4 +53,4 @@ The routing stage scales the platform's resistance of M2 to M7 by 1.15 and its c
 
 With the scaled table the estimate is slightly pessimistic on average and half as far off. It still spreads about 25 ps either side of extraction path by path, so the routing stage keeps a setup margin of 25 ps. A hold margin of 25 ps asked for a buffer on 11,454 endpoints, nearly every scan input, and that run (route-4) was stopped in its hold repair. The stage now repairs hold to 15 ps, which covers route-2's loss at the fast corner and the 6 ps left for the chip; the ECO stage mends what extraction takes beyond that.
 
-Not done: the comparison was made on one layout, at the slow corner, for setup only. Hold paths and the clock nets' estimate (M5 resistance for clock wires) were not compared. The next layout's record gives the agreement it reached.
+Not done: the factors were chosen on one layout, at the slow corner, for setup only. Hold paths and the clock nets' estimate (M5 resistance for clock wires) were not compared. On the next layout (route-6) the same factors left the estimate 24.6 ps optimistic on its 100 worst paths, so the factors do not carry from one layout to the next; the route-6 record gives the comparison.

@@ -26,3 +26,5 @@ cts-3,2026-12-25,a5a00bc,cts,10.0,0.0,9.5,-,-,15417.5,123114
 route-4,2026-12-25,a5a00bc,route (stopped in hold repair),-,-,-,0,-,-,-
 route-5,2026-12-25,7c525eb,route (stopped in detailed placement),-,-,-,0,-,-,-
 ci-1,2026-12-25,7c525eb,ci,-,-,-,-,-,-,-
+route-6,2026-12-25,f061b18,route,-59.3,-2970.3,-13.3,0,0,-,-
+eco-3,2026-12-25,f061b18,eco,10.0,0.0,-3.9,-,0,-,-
