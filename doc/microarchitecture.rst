@@ -318,3 +318,5 @@ These figures come from simulation of the RTL with the reference model's cases, 
      - 10 cycles
    * - accumulate, compare and terminate loop, estimated slack at 941 ps
      - +170 ps
+   * - the same loops on the routed layout at SS, extracted (signoff-3)
+     - +125.4, +53.4 and +299.8 ps
