@@ -28,3 +28,5 @@ route-5,2026-12-25,7c525eb,route (stopped in detailed placement),-,-,-,0,-,-,-
 ci-1,2026-12-25,7c525eb,ci,-,-,-,-,-,-,-
 route-6,2026-12-25,f061b18,route,-59.3,-2970.3,-13.3,0,0,-,-
 eco-3,2026-12-25,f061b18,eco,10.0,0.0,-3.9,-,0,-,-
+views-2,2026-12-25,2fdf690,views,-,-,-,-,-,-,-
+signoff-3,2026-12-25,2fdf690,signoff,10.0,0.0,-0.157,0,0,15682.4,126316

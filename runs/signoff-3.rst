@@ -94,7 +94,27 @@ Engine loops (``build/flow/checks/engine_loops.txt``, SS, func, extracted; no ex
     4       terminate       55            0     299.8
     check_engine_loops: PASS
 
-SLVT share 1.3% (1,641 of 126,316 cells). The floorplan check on the routed database and its self-test, the views' read-back and its self-test passed; the results of the scan shift, latency and four-state steps are in the step log (``build/signoff-steps``) and in the line below.
+SLVT share 1.3% (1,641 of 126,316 cells). The scan shift ran through every chain of the final netlist with no wrong bit. Every project step passed, and the run ended on the command's step alone::
+
+    signoff: build passed (334 s)
+    signoff: views passed (607 s)
+    signoff: read-views passed (7 s)
+    signoff: read-views-selftest passed (35 s)
+    signoff: final-check passed (224 s)
+    signoff: final-check-selftest passed (123 s)
+    signoff: clocks passed (456 s)
+    signoff: engine-loops passed (171 s)
+    signoff: slvt passed (8 s)
+    signoff: backend-checks-selftest passed (1009 s)
+    signoff: scan-shift passed (342 s)
+    signoff: scan-shift-selftest passed (362 s)
+    signoff: latency passed (1 s)
+    signoff: latency-selftest passed (48 s)
+    signoff: fourstate passed (1 s)
+    signoff: fourstate-selftest passed (0 s)
+    signoff: command FAILED (3394 s), last lines of build/signoff-steps/command.log:
+    signoff: 16 passed, 1 failed (failed: command)
+
 
 The flow's own slack lines
 --------------------------
@@ -121,3 +141,15 @@ The finishing stage now reads its extracted SPEF before it reports. Against the 
      - -0.157 ps
 
 Setup at SS agrees within 0.1 ps. The hold figures of the two-corner session read up to 9.6 ps lower than the command's, a known effect of a session with several corners loaded, so the ECO stage mends hold against figures that are too low. The ECO still could not bring the port path to 6 ps, because its input buffer is already the slowest flavour.
+
+With the new pending rows
+-------------------------
+
+The three failed items were run again, alone, with ``signoff/pending`` as committed after this run (``signoff run signoff/tmr.toml --only slack,clocks,electrical -j 4``)::
+
+    OPEN  electrical   9 of 13 items passed, 507 s
+    OPEN  slack        34 of 36 items passed, 508 s
+    PASS  clocks       16 of 16 items passed, 895 s
+    SIGNOFF PARTIAL tmr (not signed off): 1 passed; open: slack, electrical; not run: ...
+
+With the other 25 items as in the whole run, the verdict on this database is therefore SIGNOFF OPEN, with slack and electrical open. That was not shown by one whole run.

@@ -10,7 +10,7 @@ The picture shows the routed block of the final database (route-6 with eco-3, co
 
 ## Targets and results
 
-Figures from the whole sign-off run signoff-3 (runs/signoff-3.rst, `make signoff` at commit 2fdf690) on the final database of route-6 with eco-3, unless the row names another run. Its verdict: SIGNOFF FAIL, 25 checks passed, with slack, clocks and electrical failed. The clocks item failed only on a pending row for the clock-pin slew that no longer fails, and slack and electrical on the three fast-corner misses, which were not yet listed; signoff/pending now lists those three and no longer the fixed one.
+Figures from the whole sign-off run signoff-3 (runs/signoff-3.rst, `make signoff` at commit 2fdf690) on the final database of route-6 with eco-3, unless the row names another run. Its verdict: SIGNOFF FAIL, 25 checks passed, with slack, clocks and electrical failed. The clocks item failed only on a pending row for the clock-pin slew that no longer fails, and slack and electrical on the three fast-corner misses, which were not yet listed; signoff/pending now lists those three and no longer the fixed one, and the three items run again alone with it gave clocks PASS and slack and electrical OPEN.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
