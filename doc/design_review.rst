@@ -146,8 +146,8 @@ Findings at closure and hand-off
      - Read-back of the views by ``scripts/read_views.tcl`` and its self-test (views-1).
    * - C3
      - high
-     - The SDC views were copies of the flow's constraints, which source the sign-off command's helper by an absolute path and count the port budgets from an internal register's clock pin, so a parent cannot read them.
-     - Boundary SDCs for each mode in plain SDC commands, with the budgets counted from the ``clk`` and ``hclk`` ports and the insertion delay of each corner at the head. The read-back reads each one against a parent netlist without the helper.
+     - The SDC views were copies of the flow's constraints, which source the sign-off command's SDC procedures by an absolute path and count the port budgets from an internal register's clock pin, so a parent cannot read them.
+     - Boundary SDCs for each mode in plain SDC commands, with the budgets counted from the ``clk`` and ``hclk`` ports and the insertion delay of each corner at the head. The read-back reads each one against a parent netlist without those procedures.
      - Read-back of the views by ``scripts/read_views.tcl`` and its self-test (views-1).
    * - C4
      - medium

@@ -21,7 +21,7 @@ The earlier views (from the layout before dd09eca) were read with the same scrip
 
 1. The abstract was written with ``write_abstract_lef -bloat_occupied_layers``, which covers the whole face on 16 layers, the implant layers and Pad included, and so the monitor's keep-out as well. The LEF is now written by ``flow/views.tcl`` from the database. Every routing and cut layer from M1 to V8 is covered by the face less the keep-out and less the signal pins' shapes. M9 holds only the supply straps and stays open between them. The outline without the keep-out is an L-shaped polygon on the OVERLAP layer.
 2. The kit's technology LEF defines no OVERLAP layer. OpenROAD warns (``[WARNING ODB-0176] error: undefined layer (OVERLAP) referenced``) and drops every obstruction that follows in the same OBS. With the overlap shape first, a trial LEF was read with no obstruction at all, so the overlap shape comes last, and the read-back compares the obstructions that OpenROAD reads with the file's.
-3. The SDC views were copies of the flow's constraints, which source the sign-off command's helper and refer every budget to an internal register's clock pin. They are now generated from ``sdc/tmr_func_boundary.sdc`` and ``sdc/tmr_shift_boundary.sdc``, in plain commands, with the budgets counted from the edge at the ``clk`` and ``hclk`` pins. The head of each view gives the insertion delay measured in the timing sessions. The figures and uncertainties are the flow's (375, 470 and 425 ps on ``clk``, 1.25 ns on ``hclk``, 40% of the period on the scan ports, 40% of 10 ns in shift).
+3. The SDC views were copies of the flow's constraints, which source the sign-off command's SDC procedures and refer every budget to an internal register's clock pin. They are now generated from ``sdc/tmr_func_boundary.sdc`` and ``sdc/tmr_shift_boundary.sdc``, in plain commands, with the budgets counted from the edge at the ``clk`` and ``hclk`` pins. The head of each view gives the insertion delay measured in the timing sessions. The figures and uncertainties are the flow's (375, 470 and 425 ps on ``clk``, 1.25 ns on ``hclk``, 40% of the period on the scan ports, 40% of 10 ns in shift).
 4. Only functional models existed. In them ``scan_in`` and ``scan_out`` did carry arcs, but ``scan_en``, held at 0, had none, and the shift SDC holds it at 1. The shift views now leave ``scan_en`` free at the 10 ns test clock and carry its arcs beside the shift paths.
 5. The models had no wire parasitics. ``extract_parasitics`` does not annotate the timer, and the views session never read the SPEF back. On the dd09eca database the mean ``clk`` insertion at SS, with the SDC's driving cell, is 208 ps without the SPEF and 354 ps with it. The clock tree path of ``clk`` in the earlier SS view was 189.9 to 256.2 ps and is now 274.2 to 378.9 ps. Every session now reads the SPEF back.
 6. The model writer gives the cell area without its semicolon and as the sum of the cells (29245.008 um2), and the supplies as signal inputs. The views now carry the die area (52617.704 um2), a ``voltage_map`` and ``VDD`` and ``VSS`` as ``pg_pin`` groups, as in the kit's libraries.
@@ -36,7 +36,7 @@ The earlier views (from the layout before dd09eca) were read with the same scrip
      - full face on 16 layers, keep-out covered
      - M1 to V8 less keep-out and pins, M9 open, overlap outline
    * - SDC
-     - helper sourced, budgets on an internal pin
+     - sign-off procedures sourced, budgets on an internal pin
      - plain, budgets on the clock pins, insertion delay in the head
    * - Liberty models
      - functional at SS and FF, no wire parasitics
