@@ -6,7 +6,7 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the routed block of the final database (route-6 with eco-3, commit f061b18): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: not signed off.** The RTL was frozen at a6fa834 and changed once since, with its reason (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, its hand-off views are built and read back, and `make signoff` has run the whole sign-off command on it in both modes at every corner (signoff-3, commit 2fdf690). Setup, the clock tree's slew, DRC, LVS, IR drop, power, crossings, equivalence, the gate-level runs and every project check pass. Three misses remain, all at the fast corner and each listed in `signoff/pending` with its figure and cause: hold on one scan input port path (-0.157 ps), the slew at 16 scan-enable pins (0.334 ns against 0.32) and the load of one driver (23.08 fF against 23.04). Each needs a cell added or enlarged at the routing stage, and so a new route. The last `make signoff` ran on a build folder that kept its earlier stages; a run from an empty `build/` has not been made at this commit.
+**Status: not signed off.** The RTL was frozen at a6fa834 and changed once since, with its reason (doc/specification.rst, RTL freeze). The full-size design is placed, clock-tree built, routed with no router marker, mended by an ECO of threshold swaps, filled and streamed to GDS, its hand-off views are built and read back, and `make signoff` has run the whole sign-off command on it in both modes at every corner (signoff-3, commit 2fdf690). Setup, the clock tree's slew, DRC, LVS, IR drop, power, crossings, equivalence, the gate-level runs and every project check pass. Three misses remain, all at the fast corner and each listed in `signoff/pending` with its figure and cause: hold on one scan input port path (-0.157 ps), the slew at 16 scan-enable pins (0.334 ns against 0.32) and the load of one driver (23.08 fF against 23.04). The hold and load misses need a cell added or enlarged at the routing stage, and so a new route. The cause of the scan-enable slew is not yet found: a session of the project's own reads 27 ps at the driver of those pins at FF. The last `make signoff` ran on a build folder that kept its earlier stages; a run from an empty `build/` has not been made at this commit.
 
 ## Targets and results
 
