@@ -70,7 +70,7 @@ Against signoff-2
      - 95.2 mW, 1.62%
      - 95.5 mW, 1.62%
 
-The tie cells of dd09eca removed the 11.58 ns tie net, and the tree's leaf reach took the clock pins under the limit at every corner. What is left is new: 16 scan-enable pins in the template queue's taps read 0.334 ns at FF, where a session of the project's own with the FF libraries, the shift constraints and the finishing stage's SPEF reads 27 ps at the output of their driver (wire3033), so that miss is not yet understood; one driver that the ECO's slew rule made SLVT lost 0.04 fF of limit at FF, and one scan input's hold at FF moved by 0.16 ps.
+The tie cells of dd09eca removed the 11.58 ns tie net, and the tree's leaf reach took the clock pins under the limit at every corner. What is left is new: 16 scan-enable pins in the template queue's taps read 0.334 ns at FF, where a session of the project's own with the FF libraries, the shift constraints and the finishing stage's SPEF reads 27 ps at the output of their driver (wire3033), so that miss is not yet understood; one AOI21x1 of SLVT, made so by the routing stage's repair, carries 0.04 fF over its limit at FF, and one scan input's hold at FF moved by 0.16 ps.
 
 The project's checks
 --------------------
