@@ -42,10 +42,11 @@ if {[file exists $reports/5_route_drc.rpt]} {
   }
 }
 
-# threshold swaps only
+# threshold swaps first
 # the three flavours of a cell share one layout, so a swap needs no new wire. Rebuffering on a
-# routed database read back stops with RSZ-0074, and a resized or added cell made the router
-# stop on pins without access point (DRT-1231) and route the whole block again (eco-1).
+# routed database read back stops with RSZ-0074 (eco-1). What the swaps cannot mend (hold short
+# of its target, slew and load near their limits) gets a buffer in the ECO's second part,
+# flow/eco_cells.tcl, which routes the changed nets again.
 proc base_name {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
@@ -254,7 +255,8 @@ if {$changed > 0 || [llength [$block getInsts]] != [dict size $masters]} {
 }
 report_corners "eco: after"
 
-# the swaps on a fresh copy of the routed database, whose wires stay as they are
+# the swaps on a fresh copy of the routed database, whose wires stay as they are; the second
+# part reads it
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $build/5_route.odb
 set target_block [[$routed getChip] getBlock]
@@ -281,4 +283,4 @@ if {$unrouted > 0} {
   error "eco: $unrouted signal nets lost their wires"
 }
 puts "eco: $applied threshold swaps made in the routed database, every wire kept"
-odb::write_db $routed $build/5_eco.odb
+odb::write_db $routed $build/5_eco_swaps.odb

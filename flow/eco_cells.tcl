@@ -1,0 +1,311 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage $build/5_eco_swaps.odb
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# the second part of the ECO: what threshold swaps cannot mend gets a buffer, and the nets that
+# change are routed again. The swaps keep every wire, so the routing stage's SPEF still holds
+# for every net that this part does not touch; a changed net is estimated from placement.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+
+proc worst_of {kind {corners {slow fast}}} {
+  set values {}
+  foreach corner $corners {
+    lappend values [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+report_corners "eco cells: swapped"
+
+# targets
+# slew and capacitance are brought under 90% of their Liberty limits, which covers the change
+# from this stage's estimate of a new net to extraction. Hold is mended to 6 ps at both corners
+# in both modes, which the chip's flat timing takes back (doc/integration.rst). This session
+# reads port hold up to 6 ps lower than sign-off, since its budgets count from the register
+# nearest the mean of both corners together, so a port path may get a buffer that sign-off
+# would not ask for.
+set limit_share 0.9
+set hold_target 6.0
+set hold_buffer BUFx2_ASAP7_75t_R
+set split_buffer BUFx4f_ASAP7_75t_R
+
+proc pin_xy {pin} {
+  global block
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst [sta::sta_to_db_inst [get_cells [string range $name 0 [expr {$slash - 1}]]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {pins} {
+  global micron
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_xy $pin] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set n [llength $pins]
+  return [list [expr {$x / $n / $micron}] [expr {$y / $n / $micron}]]
+}
+
+# pins at more than the given share of their limit, from the worst 2,000 of the check
+proc near_limit {kind share} {
+  utl::redirectStringBegin
+  report_check_types -$kind -max_count 2000
+  set text [utl::redirectStringEnd]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((VIOLATED|MET)\)} $line -> pin limit value]
+        && $value > $share * $limit} {
+      lappend found [list $pin $limit $value]
+    }
+  }
+  if {[llength $found] >= 2000} {
+    error "eco cells: 2,000 or more pins near their $kind limit"
+  }
+  return $found
+}
+
+proc loads_of {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction==input"]
+}
+
+set added 0
+set counter 0
+proc add_buffer {cell net loads why} {
+  global added counter
+  lassign [centre $loads] x y
+  incr counter
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_buffer_$counter -net_name eco_net_$counter
+  incr added
+  puts [format "eco cells: %s %s on %s for %d loads at (%.1f, %.1f), %s" $cell eco_buffer_$counter \
+    [get_full_name $net] [llength $loads] $x $y $why]
+}
+
+# the router tracks every net that changes from here on
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# the clock tree keeps its balance: a clock net near a limit is reported and left as it is
+proc is_clock_net {net} {
+  return [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+}
+
+# the loads with the most setup slack, half of them
+proc slack_half {net} {
+  set ranked {}
+  foreach load [loads_of $net] {
+    set slack [get_property $load slack_max]
+    if {![string is double -strict $slack]} {
+      set slack 1e9
+    }
+    lappend ranked [list $slack $load]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  return [lmap entry [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {lindex $entry 1}]
+}
+
+# slew: the loads of a net whose slew is over 90% of the lowest limit near it go behind one
+# buffer at their centre; where only the driver's own pin is near its limit, half the loads do.
+# The scan-enable leaves of signoff-3 are wide RC trees of 73 loads, whose far pins read 334 ps
+# at the fast corner from a driver edge of 27 ps.
+set nets {}
+foreach item [near_limit max_slew $limit_share] {
+  lassign $item pin limit value
+  set net [get_nets -of_objects [get_pins $pin]]
+  set name [get_full_name $net]
+  if {![dict exists $nets $name] || $limit < [dict get $nets $name]} {
+    dict set nets $name $limit
+  }
+}
+dict for {name limit} $nets {
+  set net [get_nets $name]
+  if {[is_clock_net $net]} {
+    puts "eco cells: clock net $name near its slew limit, left as it is"
+    continue
+  }
+  set far {}
+  foreach pin [loads_of $net] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit_share * $limit} {
+      lappend far $pin
+    }
+  }
+  if {[llength $far] == 0} {
+    set far [slack_half $net]
+  }
+  add_buffer $split_buffer $net $far [format "slew over %.0f ps" [expr {$limit_share * $limit}]]
+}
+
+# capacitance: half the loads, those with the most setup slack, go behind one buffer
+foreach item [near_limit max_capacitance $limit_share] {
+  lassign $item pin limit value
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {[is_clock_net $net]} {
+    puts "eco cells: clock net [get_full_name $net] near its capacitance limit, left as it is"
+    continue
+  }
+  add_buffer $split_buffer $net [slack_half $net] [format "%.2f fF against a limit of %.2f" $value $limit]
+}
+
+# hold: a buffer in front of each endpoint under the target, at most three deep, kept only where
+# setup at the slow corner stays above 10 ps
+proc hold_ends {} {
+  global hold_target
+  set ends [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $hold_target] {
+      set pin [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set name [get_full_name $pin]
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+  }
+  return $ends
+}
+
+proc mend_hold {label} {
+  global hold_buffer
+  set skipped {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [hold_ends]
+    # a few endpoints are expected; hundreds would mean a fault upstream, not work for an ECO
+    if {[dict size $ends] > 200} {
+      error "eco cells: $label, [dict size $ends] endpoints under the hold target"
+    }
+    set count 0
+    dict for {name slack} $ends {
+      if {$name in $skipped} continue
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup] && $setup < 40.0} {
+        lappend skipped $name
+        puts [format "eco cells: %s, %s left at hold %.1f ps, setup %.1f ps" $label $name $slack $setup]
+        continue
+      }
+      add_buffer $hold_buffer [get_nets -of_objects $pin] [list $pin] [format "%s hold %.1f ps" $label $slack]
+      incr count
+    }
+    if {$count == 0} break
+  }
+}
+
+mend_hold func
+set_case_analysis 1 [get_ports scan_en]
+mend_hold shift
+set_case_analysis 0 [get_ports scan_en]
+
+puts [format "eco cells: %d buffers added, %d pins over 90%% of the slew limit, %d over 90%% of the capacitance limit" \
+  $added [llength [near_limit max_slew $limit_share]] [llength [near_limit max_capacitance $limit_share]]]
+report_corners "eco cells: buffered, estimated"
+
+# the new buffers are legalised with every other cell held where it is
+set new {}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend new $inst
+  }
+}
+if {[llength $new] > 0} {
+  detailed_placement
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# the nets on the new buffers lose their wires and are routed again
+set touched {}
+foreach inst $new {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco cells: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# detailed route of what changed. A pin without an access point (DRT-1231) stops the router on a
+# net that no change touched (eco-1); that net loses its wire too and the route is tried again.
+if {[llength $touched] > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      detailed_route \
+        -output_drc $reports/5_eco_drc.rpt \
+        -output_maze $build/5_eco_maze.log \
+        -drc_report_iter_step 10 \
+        -droute_end_iter 25 \
+        -verbose 1
+    } message]} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "eco cells: detailed routing stopped: $message"
+    }
+    regsub -all {\\} $pin_name {} pin_name
+    set pin [get_pins $pin_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    puts "eco cells: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set markers 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+  set handle [open $reports/5_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco cells: $markers markers and $unrouted unrouted nets after detailed routing"
+if {$markers > 0 || $unrouted > 0} {
+  error "eco cells: the routed ECO is not clean"
+}
+write_db $build/5_eco.odb
