@@ -93,16 +93,52 @@ proc loads_of {net} {
 
 set added 0
 set counter 0
-proc add_buffer {cell net loads why} {
+proc add_buffer {cell net loads why {location {}}} {
   global added counter
-  lassign [centre $loads] x y
+  if {$location eq ""} {
+    set location [centre $loads]
+  }
+  lassign $location x y
   incr counter
   insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
     -buffer_name eco_buffer_$counter -net_name eco_net_$counter
   incr added
-  puts [format "eco cells: %s %s on %s for %d loads at (%.1f, %.1f), %s" $cell eco_buffer_$counter \
+  puts [format "eco cells: %s on %s for %d loads at (%.1f, %.1f), %s" $cell \
     [get_full_name $net] [llength $loads] $x $y $why]
 }
+
+# the least setup slack at the slow corner over some pins, in ps
+proc least_setup {pins} {
+  set least 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+# a split buffer stands at the centre of the loads it takes, or halfway to them from the driver
+# when they lie more than 20 um away: on a long wire to one load, a buffer beside the load
+# leaves the driver with the whole wire and adds its own delay on top (eco-4, first attempt)
+proc split_location {net loads} {
+  global micron
+  lassign [centre $loads] x y
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    lassign [pin_xy $pin] dx dy
+    set dx [expr {double($dx) / $micron}]
+    set dy [expr {double($dy) / $micron}]
+    if {abs($dx - $x) + abs($dy - $y) > 20.0} {
+      return [list [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]]
+    }
+  }
+  return [list $x $y]
+}
+
+# a net only near its limit is split only where the loads that move have 60 ps of setup slack,
+# so that the split cannot cost a path its slack; a net over its limit is split in any case
+set split_setup 60.0
 
 # the router tracks every net that changes from here on
 global_route -start_incremental
@@ -149,17 +185,29 @@ dict for {name limit} $nets {
     puts "eco cells: clock net $name near its slew limit, left as it is"
     continue
   }
+  set over 0
   set far {}
-  foreach pin [loads_of $net] {
+  foreach pin [get_pins -quiet -of_objects $net] {
     set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $limit_share * $limit} {
+    if {![string is double -strict $slew]} continue
+    if {$slew > $limit} {
+      set over 1
+    }
+    if {$slew > $limit_share * $limit && [get_property $pin direction] eq "input"} {
       lappend far $pin
     }
   }
   if {[llength $far] == 0} {
     set far [slack_half $net]
   }
-  add_buffer $split_buffer $net $far [format "slew over %.0f ps" [expr {$limit_share * $limit}]]
+  set least [least_setup $far]
+  if {!$over && $least < $split_setup} {
+    puts [format "eco cells: %s near its slew limit, left as it is: its far loads have %.1f ps of setup slack" $name $least]
+    continue
+  }
+  add_buffer $split_buffer $net $far [format "slew over %.0f ps, setup slack of the loads %.1f ps" \
+    [expr {$limit_share * $limit}] $least] \
+    [split_location $net $far]
 }
 
 # capacitance: half the loads, those with the most setup slack, go behind one buffer
@@ -170,11 +218,20 @@ foreach item [near_limit max_capacitance $limit_share] {
     puts "eco cells: clock net [get_full_name $net] near its capacitance limit, left as it is"
     continue
   }
-  add_buffer $split_buffer $net [slack_half $net] [format "%.2f fF against a limit of %.2f" $value $limit]
+  set moved [slack_half $net]
+  set least [least_setup $moved]
+  if {$value <= $limit && $least < $split_setup} {
+    puts [format "eco cells: %s near its capacitance limit, left as it is: the loads to move have %.1f ps of setup slack" [get_full_name $net] $least]
+    continue
+  }
+  add_buffer $split_buffer $net $moved [format "%.2f fF against a limit of %.2f, setup slack of the loads %.1f ps" \
+    $value $limit $least] \
+    [split_location $net $moved]
 }
 
-# hold: a buffer in front of each endpoint under the target, at most three deep, kept only where
-# setup at the slow corner stays above 10 ps
+# hold: a buffer in front of each endpoint under the target, at most three deep, only where the
+# endpoint has 50 ps of setup slack at the slow corner, which a buffer of about 20 ps and its
+# wire leave positive
 proc hold_ends {} {
   global hold_target
   set ends [dict create]
@@ -206,7 +263,7 @@ proc mend_hold {label} {
       if {$name in $skipped} continue
       set pin [get_pins $name]
       set setup [get_property $pin slack_max]
-      if {[string is double -strict $setup] && $setup < 40.0} {
+      if {[string is double -strict $setup] && $setup < 50.0} {
         lappend skipped $name
         puts [format "eco cells: %s, %s left at hold %.1f ps, setup %.1f ps" $label $name $slack $setup]
         continue
