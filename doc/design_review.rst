@@ -153,12 +153,12 @@ Findings at closure and hand-off
      - medium
      - Hold was mended only to zero. route-2 lost 5.4 ps of hold at FF from global route to extraction, and a block's hold reads a few picoseconds worse in the chip's flat timing than it does alone.
      - The ECO stage mends hold to at least +6 ps at SS and FF in both modes on extracted parasitics. The routing stage repairs hold with a margin of 15 ps, which covers the 5.4 ps of route-2 and the 6 ps kept for the chip. The integration notes state the rule.
-     - Hold at SS and FF in both modes in the sign-off command's timing, with the ECO stage's hold target of 6 ps (``flow/eco.tcl``). signoff-2 predates the rule.
+     - Hold at SS and FF in both modes in the sign-off command's timing, with the ECO stage's hold target of 6 ps (``flow/eco.tcl`` and ``flow/eco_cells.tcl``). signoff-2 predates the rule.
    * - C5
      - medium
      - In eco-1 and route-3 the worst extracted setup paths ran from the step controller's list mask registers over about 130 um to the row multiplexers in the channel. Copies of the mask registers with the same D input, clock and enable are merged by synthesis, and copies loaded in the same cycle only move the long wire onto the logic of the step loop's cycle 3.
      - Each row aligner's select comes from a register of its own, loaded one cycle after the mask is formed, kept and counted in the synthesized netlist, and placed at its aligner's row multiplexers. Placement alone was tried first: placing the mask registers in the channel left -155 ps on their other loads at placement before repair.
-     - The synthesized netlist holds ``u_step_controller.read_source0`` and ``read_source1``, and placement moves them into the channel (place-11). eco-1 and correlation-1 give the worst extracted paths before the change, and the record of the route of place-11 will give them after it.
+     - The synthesized netlist holds ``u_step_controller.read_source0`` and ``read_source1``, and placement moves them into the channel (place-11). eco-1 and correlation-1 give the worst extracted paths before the change, and runs/route-6.rst gives them after it: the worst path now starts at ``read_source1``.
    * - C6
      - medium
      - Liberty views made from the functional constraints, with ``scan_en`` held at 0, carry no arcs for ``scan_en``, so the parent has no model of the block in scan shift.

@@ -280,4 +280,4 @@ The routing stage repairs on global-route parasitics before the detailed route. 
      - 20%
      - Data slews went over the limit on 325 pins in signoff-1.
 
-route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF, by threshold swaps only.
+route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF: by threshold swaps first, and by a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, runs/eco-4.rst).

@@ -119,6 +119,13 @@ proc least_setup {pins} {
   return $least
 }
 
+proc slack_text {slack} {
+  if {$slack >= 1e8} {
+    return "no setup check"
+  }
+  return [format "%.1f ps" $slack]
+}
+
 # a split buffer stands at the centre of the loads it takes, or halfway to them from the driver
 # when they lie more than 20 um away: on a long wire to one load, a buffer beside the load
 # leaves the driver with the whole wire and adds its own delay on top (eco-4, first attempt)
@@ -205,12 +212,23 @@ dict for {name limit} $nets {
     puts [format "eco cells: %s near its slew limit, left as it is: its far loads have %.1f ps of setup slack" $name $least]
     continue
   }
-  add_buffer $split_buffer $net $far [format "slew over %.0f ps, setup slack of the loads %.1f ps" \
-    [expr {$limit_share * $limit}] $least] \
+  add_buffer $split_buffer $net $far [format "slew over %.0f ps, setup slack of the loads %s" \
+    [expr {$limit_share * $limit}] [slack_text $least]] \
     [split_location $net $far]
 }
 
-# capacitance: half the loads, those with the most setup slack, go behind one buffer
+# capacitance: every load goes behind one buffer halfway between the driver and the loads, so
+# that the driver keeps half the wire. On route-6 the load over its limit was a wire of 64 um
+# to two loads, and a buffer beside one of them left the driver's load as it was (eco-4).
+proc halfway {net loads} {
+  global micron
+  lassign [centre $loads] x y
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    lassign [pin_xy $pin] dx dy
+    return [list [expr {(double($dx) / $micron + $x) / 2}] [expr {(double($dy) / $micron + $y) / 2}]]
+  }
+  return [list $x $y]
+}
 foreach item [near_limit max_capacitance $limit_share] {
   lassign $item pin limit value
   set net [get_nets -of_objects [get_pins $pin]]
@@ -218,15 +236,14 @@ foreach item [near_limit max_capacitance $limit_share] {
     puts "eco cells: clock net [get_full_name $net] near its capacitance limit, left as it is"
     continue
   }
-  set moved [slack_half $net]
-  set least [least_setup $moved]
+  set loads [loads_of $net]
+  set least [least_setup $loads]
   if {$value <= $limit && $least < $split_setup} {
-    puts [format "eco cells: %s near its capacitance limit, left as it is: the loads to move have %.1f ps of setup slack" [get_full_name $net] $least]
+    puts [format "eco cells: %s near its capacitance limit, left as it is: its loads have %.1f ps of setup slack" [get_full_name $net] $least]
     continue
   }
-  add_buffer $split_buffer $net $moved [format "%.2f fF against a limit of %.2f, setup slack of the loads %.1f ps" \
-    $value $limit $least] \
-    [split_location $net $moved]
+  add_buffer $split_buffer $net $loads [format "%.2f fF against a limit of %.2f, setup slack of the loads %s" \
+    $value $limit [slack_text $least]] [halfway $net $loads]
 }
 
 # hold: a buffer in front of each endpoint under the target, at most three deep, only where the
