@@ -68,7 +68,9 @@ Sign-off on this database
 
 - slack FAIL, 35 of 37 items: setup/func/SS at -0.033241 ns on the path above, 1 of 26,037 endpoints. Hold passed at every corner in both modes, so the pending row for hold no longer has anything under it.
 - electrical FAIL, 7 of 14 items: the slew of every pin passed, the SE pins included. The load of ``_149136_/Y`` rose to 23.21 fF at SS, 23.30 at TT and 23.44 at FF (limit 23.04).
-- clocks passed.
+- clocks passed, 16 of 16 items.
+
+Hold, worst endpoint in ns, the same in both modes: +0.0102 at SS, +0.0091 at TT and +0.0071 at FF (signoff-3: +0.0096, +0.0056 and -0.0002). The worst SE pin slew at FF fell to 0.285 ns (limit 0.32).
 
 The net of ``_149136_/Y`` (``_081390_``) runs 64 um from the driver at (56, 176) to its two loads at (57, 112) and (56, 115), and 21.8 fF of its 23.2 fF are wire. The buffer beside one load took that load's pin off the net but left the wire.
 
