@@ -30,3 +30,4 @@ route-6,2026-12-25,f061b18,route,-59.3,-2970.3,-13.3,0,0,-,-
 eco-3,2026-12-25,f061b18,eco,10.0,0.0,-3.9,-,0,-,-
 views-2,2026-12-25,2fdf690,views,-,-,-,-,-,-,-
 signoff-3,2026-12-25,2fdf690,signoff,10.0,0.0,-0.157,0,0,15682.4,126316
+eco-4,2026-12-25,cb83234,eco,-33.2,-33.2,6.9,-,0,-,-
