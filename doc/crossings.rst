@@ -82,7 +82,7 @@ Resets
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles
      - returns every register and the committed copy to its reset value, and clears the pending bit and the status copy
-     - none: a snapshot in flight is applied whole or not at all, and the core keeps its applied values
+     - none, since a snapshot in flight is applied whole or not at all and the core keeps its applied values
    * - both
      - both of the above
      - as above

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, again once the interface was written, and again at timing closure and hand-off. Each finding below gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it.
+The plan was reviewed against the requirements before design work started, again once the interface was written, and again at timing closure and hand-off.
 
 Findings on the plan
 --------------------
@@ -17,12 +17,12 @@ Findings on the plan
      - Covered by
    * - R1
      - high
-     - True offsets uniform within ±6 need about four diamond steps per list, and the cycle budget then gives about 371 cycles per CU against the limit of 320.
+     - True offsets uniform within ±6 need about four diamond steps per list, and the cycle budget then gives about 371 cycles per CU against the specification's limit of 320.
      - The throughput workload uses true offsets within ±3, which the requirements' figures for eight and four engines imply. Offsets out to ±8 are exercised in the range-edge run.
      - Bench run ``workload``: prints ``FIGURE cycles_per_cu`` and the mean diamond steps per list from ``STEP_COUNT``, which must equal the model's.
    * - R2
      - high
-     - If the two lists of a bi-predicted CU took turns in one pass, each list would wait a whole pass (33 cycles, 65 with IC) between its winner and its next first accumulate, against the limit of 10.
+     - If the two lists of a bi-predicted CU took turns in one pass, each list would wait a whole pass (33 cycles, 65 with IC) between its winner and its next first accumulate, against the specification's limit of 10.
      - The lists never share a pass. A bi-predicted CU splits the engines evenly, and each list has its own row stream, aligner and template taps. Latency is counted per list.
      - Step-latency check (``make latency``) on every step of every run without backpressure.
    * - R3
@@ -34,7 +34,7 @@ Findings on the plan
      - medium
      - The engines cannot form the sums of squares and products, and eight-sample lanes for both lists would need 32 multipliers.
      - The compensation unit has four lanes of its own and serves the lists one after the other, 32 cycles for a 16x16 list.
-     - Bench run ``ic`` against the model with both lists active; cell count at the first synthesis.
+     - Bench run ``ic`` against the model with both lists active, and the cell count at the first synthesis (place-1).
    * - R5
      - medium
      - Two lists sharing one set of template taps drift apart at a range edge, for example L0's cross at (2,-8) and L1's at (1,1).
@@ -57,7 +57,7 @@ Findings on the plan
      - Four-state simulation (``make fourstate``) and gate-level runs from random and all-ones starts.
    * - R9
      - medium
-     - With four engines the budget gives about 380 cycles per CU, so a four-engine build misses the limit of 320.
+     - With four engines the budget gives about 380 cycles per CU, so a four-engine build misses the specification's limit of 320.
      - The limit stays. ``ENGINES`` stays at 8 unless a smaller even value measures at most 320 on the workload run before the outline is sized.
      - Bench run ``workload`` at the chosen ``ENGINES``.
    * - R10
@@ -95,9 +95,9 @@ Findings on the interface
      - Bench run ``reset_core``, which restarts its sources with ``rst_n`` in mid-window.
    * - S4
      - medium
-     - Choosing ``ENGINES`` by cell count could select four engines, which miss the throughput limit, and the outline would then be sized for the smaller netlist.
+     - Choosing ``ENGINES`` by cell count could select four engines, which miss the specification's throughput limit, and the outline would then be sized for the smaller netlist.
      - ``ENGINES`` stays at 8. A smaller even value is allowed only if the workload run measures at most 320 cycles per CU with it, checked before the outline is sized.
-     - Bench run ``workload``; the cell counts of the first synthesis in the run records.
+     - Bench run ``workload``, and the cell counts of the first synthesis (place-1) and of the current RTL (Engine count record).
 
 Findings from the first runs
 ----------------------------
@@ -113,14 +113,14 @@ Findings from the first runs
      - Covered by
    * - S5
      - low
-     - The plan allowed 1,250 flops a chain, a figure set for the first estimate of 50,000 cells. The full design has 11,697 flops on ``clk``, so eight chains need about 1,462 each.
+     - The plan allowed 1,250 flops a chain, a figure set for the first estimate of 50,000 cells. The full design has 11,697 flops on ``clk`` (views-2), so eight chains need about 1,462 each.
      - The limit is corrected to 1,500 flops a chain, with the eight ``clk`` chains within 8 flops of each other so that they share the shift time. The scan ports and the pin list stay as they are.
      - ``make place-check`` and ``make final-check`` (chain lengths and their spread). In place-11 the ``clk`` chains hold 1,461 to 1,464 flops.
    * - S6
      - medium
-     - The core reset's buffer tree reached the four handshake outputs through an AND gate after each port flop, and ``res_valid`` missed its 425 ps budget by 2.7 ps at placement.
+     - The core reset's buffer tree reached the four handshake outputs through an AND gate after each port flop, and ``res_valid`` missed its 425 ps budget by 2.7 ps at placement (place-5).
      - A third reset synchronizer stage clears the port flops one edge ahead, so every output is a plain flop output.
-     - Placement timing of the output ports; bench runs ``reset_core`` and ``reset_both``.
+     - Placement timing of the output ports, and bench runs ``reset_core`` and ``reset_both``.
 
 Findings at closure and hand-off
 --------------------------------
@@ -136,31 +136,31 @@ Findings at closure and hand-off
      - Covered by
    * - C1
      - high
-     - A slow-corner target for the clock-pin slew was scaled from 79.7 ps (SS, before the ECO's threshold swap) over 64.7 ps (TT, after it), which gives 73.9 ps. The like-for-like ratio, 79.7 over 67.1, puts a tree built to 73.9 ps at SS at about 62.2 ps at TT, over the limit of 60 ps, and no step of the flow measured TT before sign-off.
+     - A slow-corner target for the clock-pin slew was scaled from 79.7 ps (SS, before the ECO's threshold swap, eco-2) over 64.7 ps (TT, after it, signoff-2), which gives 73.9 ps. The like-for-like ratio, 79.7 over 67.1 (TT before the swap, signoff-1), puts a tree built to 73.9 ps at SS at about 62.2 ps at TT, over the specification's limit of 60 ps, and no step of the flow measured TT before sign-off.
      - The tree is built to at most 60 ps on every clock pin at SS, which keeps TT under the limit. The clock check that the clock stage's make rule runs gives TT beside SS and FF.
-     - The clock stage's report and ``scripts/check_clocks.tcl`` at SS, TT and FF, run by the make rule on the new tree before routing (cts-3 on placement parasitics: 40.4 ps at SS, 32.6 ps at TT, 29.3 ps at FF), then the clocks item of the sign-off command on the routed layout.
+     - The clock stage's report and ``scripts/check_clocks.tcl`` at SS, TT and FF, run by the make rule on the new tree before routing (cts-3 on placement parasitics: 40.4 ps at SS, 32.6 ps at TT, 29.3 ps at FF), then the clocks item of the sign-off command on the routed layout (signoff-3: 50.5 ps at TT).
    * - C2
      - high
      - The LEF abstract was written with bloated obstructions on every layer, which cover the north-east keep-out, so the parent can neither place the monitor there nor route to it.
      - The abstract is written from the database with obstructions per layer that leave the keep-out free, and an overlap outline without it. The read-back fails if an obstruction or a pin meets the keep-out.
-     - Read-back of the views by ``scripts/read_views.tcl`` and its self-test (views-1).
+     - Read-back of the views by ``scripts/read_views.tcl`` and its self-test (views-1, views-2).
    * - C3
      - high
      - The SDC views were copies of the flow's constraints, which source the sign-off command's SDC procedures by an absolute path and count the port budgets from an internal register's clock pin, so a parent cannot read them.
      - Boundary SDCs for each mode in plain SDC commands, with the budgets counted from the ``clk`` and ``hclk`` ports and the insertion delay of each corner at the head. The read-back reads each one against a parent netlist without those procedures.
-     - Read-back of the views by ``scripts/read_views.tcl`` and its self-test (views-1).
+     - Read-back of the views by ``scripts/read_views.tcl`` and its self-test (views-1, views-2).
    * - C4
      - medium
-     - Hold was mended only to zero. route-2 lost 5.4 ps of hold at FF from global route to extraction, and a block's hold reads a few picoseconds worse in the chip's flat timing than it does alone.
-     - The ECO stage mends hold to at least +6 ps at SS and FF in both modes on extracted parasitics. The routing stage repairs hold with a margin of 15 ps, which covers the 5.4 ps of route-2 and the 6 ps kept for the chip. The integration notes state the rule.
-     - Hold at SS and FF in both modes in the sign-off command's timing, with the ECO stage's hold target of 6 ps (``flow/eco.tcl`` and ``flow/eco_cells.tcl``). signoff-2 predates the rule.
+     - Hold was mended only to zero. route-2 lost 5.4 ps of hold at FF from global route to extraction (eco-1), and a block's hold reads a few picoseconds worse in the chip's flat timing than it does alone.
+     - The ECO stage mends hold on extracted parasitics to a target of +6 ps at SS and FF in both modes, by threshold swaps and then by a buffer in front of each endpoint that stays short. The routing stage repairs hold with a margin of 15 ps, which covers the 5.4 ps of route-2 and the 6 ps kept for the chip. The integration notes state the rule.
+     - Hold at SS and FF in both modes in the sign-off command's timing, with the ECO stage's hold target of 6 ps (``flow/eco.tcl`` and ``flow/eco_cells.tcl``). signoff-2 predates the rule. signoff-3, with threshold swaps only, read -0.157 ps at FF on one scan input. On the database of eco-4, with the hold buffers, hold passed at every corner in both modes.
    * - C5
      - medium
      - In eco-1 and route-3 the worst extracted setup paths ran from the step controller's list mask registers over about 130 um to the row multiplexers in the channel. Copies of the mask registers with the same D input, clock and enable are merged by synthesis, and copies loaded in the same cycle only move the long wire onto the logic of the step loop's cycle 3.
-     - Each row aligner's select comes from a register of its own, loaded one cycle after the mask is formed, kept and counted in the synthesized netlist, and placed at its aligner's row multiplexers. Placement alone was tried first: placing the mask registers in the channel left -155 ps on their other loads at placement before repair.
-     - The synthesized netlist holds ``u_step_controller.read_source0`` and ``read_source1``, and placement moves them into the channel (place-11). eco-1 and correlation-1 give the worst extracted paths before the change, and runs/route-6.rst gives them after it: the worst path now starts at ``read_source1``.
+     - Each row aligner's select comes from a register of its own, loaded one cycle after the mask is formed, kept and counted in the synthesized netlist, and placed at its aligner's row multiplexers. Placement alone was tried first. With the mask registers placed in the channel, their other loads read -155 ps at placement before repair (place-11).
+     - The synthesized netlist holds ``u_step_controller.read_source0`` and ``read_source1``, and placement moves them into the channel (place-11). eco-1 and correlation-1 give the worst extracted paths before the change, and route-6 gives them after it. The worst path now starts at ``read_source1``.
    * - C6
      - medium
      - Liberty views made from the functional constraints, with ``scan_en`` held at 0, carry no arcs for ``scan_en``, so the parent has no model of the block in scan shift.
      - Shift-mode models at each corner, with ``scan_en`` free. The integration notes state which model serves which mode.
-     - Read-back of the views by ``scripts/read_views.tcl``, which fails on a Liberty view without scan arcs, and its self-test (views-1).
+     - Read-back of the views by ``scripts/read_views.tcl``, which fails on a Liberty view without scan arcs, and its self-test (views-1, views-2).

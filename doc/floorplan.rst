@@ -15,7 +15,7 @@ The outline was sized from the synthesized netlist at RTL freeze (Specification,
 
    * - Quantity
      - Value
-   * - standard cells, synthesized at RTL freeze
+   * - standard cells, synthesized at RTL freeze (place-7 and place-8)
      - 13,336.7 um2
    * - SRAMs, 9 x 33.25 x 46.8
      - 14,004.9 um2
@@ -69,7 +69,7 @@ Each fakeram7_64x256 has all its signal pins on M4 along one vertical edge and o
      - 182.160
      - east, toward the engines
 
-The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. In place-11 the strip holds 247 cells beside the wall, 206 of them port buffers and none a flip-flop. Global placement draws the window ingest registers into the channel (mean x 56.9) and the template ingest registers east of the template SRAM (mean x 147.5). The strip kept its width when the outline was fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row multiplexers and the hold buffers that the SRAM inputs need at the fast corner. In place-11 the window store's registers sit in it (mean x 56.4), and so do the row multiplexers that the stream selects drive (Placement), while the row aligners' output registers stand just east of the inner column (mean x 105.6). The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. The SRAMs of a column stand 0.96 apart, also a multiple of 0.048: the lowest read-data pin of the macro lies only 0.048 above its south edge, and with the macros abutted the router could not keep that pin's M4 wire far enough from the macro below (the last markers of route-detail-1). Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
+The positions are derived as follows. A strip of 10.8 between the west core edge and the outer column is left for the stream ports' buffers and input registers. In place-11 the strip holds 247 cells beside the wall, 206 of them port buffers and none a flip-flop. Global placement draws the window ingest registers into the channel (mean x 56.9) and the template ingest registers east of the template SRAM (mean x 147.5). The strip kept its width when the outline was fixed. The channel between the columns is 25.056 wide plus rounding (25.07 measured). It is meant for the SRAM address and write registers, the read-data registers, the row multiplexers and the hold buffers that the SRAM inputs need at the fast corner. In place-11 the window store's registers sit in it (mean x 56.4), and so do the row multiplexers that the stream selects drive (Placement), while the row aligners' output registers stand just east of the inner column (mean x 105.6). The wall is flush with the north core edge, and its top is rounded down to the M4 track pitch of 0.048, so that every SRAM pin lies on an M4 track. The SRAMs of a column stand 0.96 apart, also a multiple of 0.048, because the lowest read-data pin of the macro lies only 0.048 above its south edge, and with the macros abutted the router could not keep that pin's M4 wire far enough from the macro below (the last markers of route-detail-1). Only R0 and MY are used, because a flip about the x axis would move the pins off the M4 tracks. Every x position is a multiple of 0.432, which is both a whole number of sites and of M5 tracks. The template SRAM abuts the inner column at the north edge, so no sliver of rows is left between them.
 
 Under the wall a band 36.72 high (from 2.16 to 38.88) is left for standard cells, which joins the west strip and the channel to the rest of the core. Rows are cut 2 um around each macro.
 
@@ -175,7 +175,7 @@ The block has one supply, VDD with VSS, and its supply pins are the M9 straps. M
 
 Vias join each layer to the next one in the grid: M1 to M2, M2 to M5 through V2 to V4, then M5, M6, M7, M8 and M9 in turn. The V6 cuts between M6 and M7 are placed at a pitch of 0.078 and the V8 cuts between M8 and M9 at 0.114, because the default arrays break the cut spacing of the technology (45 and 57 nm). The SRAMs' supply pins are horizontal M4 bars across each macro, and the core's M5 straps run over the macros and drop onto them through V4, so each SRAM is fed at every strap that crosses it, about six VDD straps per macro.
 
-The grid ends at the rows of the keep-out and never enters it. Static IR drop is judged at sign-off, with 3 mW counted for each SRAM and the parent grid's connection points on the M9 straps as the sources, against 3% of the supply. signoff-2 measured 1.62% (11.35 mV) on the layout of commit e10e38e, which has the same outline and grid.
+The grid ends at the rows of the keep-out and never enters it. Static IR drop is judged at sign-off, with 3 mW counted for each SRAM and the parent grid's connection points on the M9 straps as the sources, against the specification's 3% of the supply. signoff-2 measured 1.62% (11.35 mV) on the layout of commit e10e38e, which has the same outline and grid. The figure is an estimate, since the SRAM has a typical-only model.
 
 Placement
 ---------
@@ -195,7 +195,7 @@ Scan
 
 After the floorplan every flip-flop becomes the SDFH scan flop of the same drive and threshold voltage. SDFH drives only QN, as the DFFHQN that synthesis maps to, so the data path keeps its polarity, and each flop inverts the pattern that it shifts. After global placement the flops are stitched by location: eight chains on ``clk``, in stripes of equal length from west to east, each running north along the west half of its stripe and back south along the east half, and one chain on ``hclk``. A synchronizer's first stage is always followed in its chain by its own second stage, so it feeds nothing else and never ends a chain. SRAMs and clock gates are not scanned.
 
-A chain holds at most 1,500 flops, and the eight ``clk`` chains differ by at most 8 flops, so that they share the shift time. The first plan allowed 1,250 flops a chain, for the first estimate of 50,000 cells. The design has 11,697 flops on ``clk``, and the ``clk`` chains of place-11 hold 1,461 to 1,464 each, which shift in 14.6 us at 100 MHz. The floorplan check holds the placed and the routed design to both figures.
+A chain holds at most 1,500 flops, and the eight ``clk`` chains differ by at most 8 flops, so that they share the shift time. The first plan allowed 1,250 flops a chain, for the first estimate of 50,000 cells. The design has 11,697 flops on ``clk`` (place-11), and the ``clk`` chains of place-11 hold 1,461 to 1,464 each, which shift in 14.6 us at 100 MHz. The floorplan check holds the placed and the routed design to both figures.
 
 Clocks
 ------
@@ -217,9 +217,9 @@ Clocks
 
 ``flow/cts.tcl`` builds both trees on the placed design with the clock wires estimated on M5 (19 ohm/um in place of the platform's 51 ohm/um for clock wires), the layer that the trunks use. The SRAM clock pins are taken off the clock net first, because the tree builder would give them a macro tree of their own, clocked well ahead of the registers. The branch buffers are placed without regard to the SRAMs and legalized afterwards, so that those over the wall stay in the channel. Once the register tree stands, each SRAM gets a leaf buffer beside its clock pin, outside the macro's halo, fed from the net above the nearest leaf buffer of ungated registers.
 
-The register clock pins of a leaf that lie further than 30 um from its buffer are then moved to a new leaf buffer at their centre, and a leaf whose pins spread over more than 30 um is split in two along its longer side, until every clock pin is within 30 um of its buffer. The SRAM leaf buffers stand beside their pins. Two leaves of the window ingest spread over 70 and 78 um had clock pins at 70 ps at SS on extracted parasitics in route-3, and in the first tree of place-11 one engine register hung 63 um from a branch buffer at 76.4 ps. cts-3 added two leaf buffers this way.
+The register clock pins of a leaf that lie further than 30 um from its buffer are then moved to a new leaf buffer at their centre, and a leaf whose pins spread over more than 30 um is split in two along its longer side, until every clock pin is within 30 um of its buffer. The SRAM leaf buffers stand beside their pins. Two leaves of the window ingest spread over 70 and 78 um had clock pins at 70 ps at SS on extracted parasitics in route-3, and in the first tree of place-11 (cts-3a) one engine register hung 63 um from a branch buffer at 76.4 ps. cts-3 added two leaf buffers this way.
 
-The tree is built to at most 60 ps at every clock pin at SS. The sign-off limit of 60 ps applies at the typical corner, where slews are lower, so a tree that meets 60 ps at SS stays under the limit at TT. The make rule of the clock stage runs ``scripts/check_clocks.tcl`` on the new tree in both modes at SS, TT and FF, and stops before routing on any clock pin over 60 ps. After the tree, setup and hold are repaired at SS and FF together with margins of 10 ps, and hold again with ``scan_en`` at 1 for the shift paths.
+The tree is built to at most 60 ps at every clock pin at SS. The specification's limit of 60 ps applies at the typical corner, where slews are lower, so a tree that meets 60 ps at SS stays under the limit at TT. The make rule of the clock stage runs ``scripts/check_clocks.tcl`` on the new tree in both modes at SS, TT and FF, and stops before routing on any clock pin over 60 ps. After the tree, setup and hold are repaired at SS and FF together with margins of 10 ps, and hold again with ``scan_en`` at 1 for the shift paths.
 
 .. list-table:: cts-3 on place-11, functional mode, placement parasitics (ps)
    :header-rows: 1
@@ -255,14 +255,14 @@ The tree is built to at most 60 ps at every clock pin at SS. The sign-off limit 
 
 At SS the registers of ``clk`` span 363.9 to 442.0 ps, and the SRAM clock pins come last, 9 to 42 ps after the mean register arrival of 422.4 ps, and 24 ps after it on average. The late SRAM clock adds to the setup of the paths into the SRAMs and to the hold of the read-data registers. It is taken from the hold of the SRAM inputs, whose hold time is 50 ps and which the repair after the tree mends with hold buffers at the fast corner, and from the setup of the SRAM read data into the read-data registers. The skew of ``clk`` is not brought within 60 ps, and every repair times each path with the clock arrivals as built. After repair cts-3 reads 10.0 ps of setup at SS and 16.8 ps (SS) and 9.5 ps (FF) of hold. The worst slew inside the tree, 121.0 ps at SS, is at the first buffer, about 78 um north of the ``clk`` pin, on the wire that the SDC's driving cell drives. The SDC sets no clock-path slew limit, so the check reports that pin and holds only the clock pins.
 
-These figures rest on placement parasitics. The figures of the routed tree on extracted parasitics will be given in the run record of signoff-3.
+These figures rest on placement parasitics. On the routed layout with extracted parasitics (signoff-3), the worst ``clk`` clock-pin slew is 56.1 ps at SS, 50.5 ps at TT and 49.0 ps at FF. At SS the insertion runs from 319.7 to 420.9 ps over every clock pin (101.2 ps), and the SRAM clock pins still come latest (390.1 to 420.9 ps). The sign-off command, which counts only the registers that exchange data, gives 89.7 ps of skew.
 
 Routing
 -------
 
-Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells' pins and rails only. The flow sets these in ``flow/setup.tcl``, and the check reads them back from the database. Global routing derates every layer from M2 to M7 by 0.1 in place of the platform's 0.25, which left 209 overflows at the pin walls of the window SRAMs.
+Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells' pins and rails only. The flow sets these in ``flow/setup.tcl``, and the check reads them back from the database. Global routing derates every layer from M2 to M7 by 0.1 in place of the platform's 0.25, which left 209 overflows at the pin walls of the window SRAMs (route_global).
 
-The routing stage repairs on global-route parasitics before the detailed route. The estimate is scaled to agree with extraction, with the platform's resistance of M2 to M7 raised by 15% and its capacitance by 5%. On the 100 worst endpoints of route-3, this moved the estimate's mean slack from 24.0 ps above extraction to 7.8 ps below it (correlation-1). The repair keeps margins for what is left:
+The routing stage repairs on global-route parasitics before the detailed route. The estimate is scaled to agree with extraction, with the platform's resistance of M2 to M7 raised by 15% and its capacitance by 5%. On the 100 worst endpoints of route-3, this moved the estimate's mean slack from 24.0 ps above extraction to 7.8 ps below it (correlation-1). The factors did not carry over to the next layout, on which the estimate read 24.6 ps above extraction on average (route-6). The repair keeps margins for what is left:
 
 .. list-table::
    :header-rows: 1
@@ -280,4 +280,4 @@ The routing stage repairs on global-route parasitics before the detailed route. 
      - 20%
      - Data slews went over the limit on 325 pins in signoff-1.
 
-route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF: by threshold swaps first, and by a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, runs/eco-4.rst).
+route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF. It makes threshold swaps first, and then puts a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, eco-4).

@@ -165,7 +165,7 @@ All signals are active high unless the name ends in ``_n`` or the AHB-Lite stand
 Sample format
 -------------
 
-A sample is a 10-bit unsigned luma value. A 128-bit beat carries twelve samples: sample ``i`` of a beat lies in bits ``10*i+9`` to ``10*i``, so bits 119:0 hold samples and bits 127:120 are sideband.
+A sample is a 10-bit unsigned luma value. A 128-bit beat carries twelve samples. Sample ``i`` of a beat lies in bits ``10*i+9`` to ``10*i``, so bits 119:0 hold samples and bits 127:120 are sideband.
 
 Reference window stream
 -----------------------
@@ -292,7 +292,7 @@ The registers are a 4 KB AHB-Lite slave on ``hclk``. Every transfer completes wi
      - ``COMMIT``
      - RW
      - 0
-     - write 1 to bit 0 to commit ``CTRL`` and ``DIST``; reads bit 0 as commit pending
+     - write 1 to bit 0 to commit ``CTRL`` and ``DIST``, read bit 0 as commit pending
    * - 0x00C
      - ``STATUS``
      - RO

@@ -83,12 +83,12 @@ The candidates of a step that are not skipped are ranked in pattern order. Rank 
      - sum pass 0, mean pass 0, sum pass 1, mean pass 1, ...
      - 4 idle slots before each mean pass, none elsewhere
 
-With eight engines a diamond step takes one pass in a uni-predicted CU and one or two in a bi-predicted one. A pass whose engines have all stopped by early termination is cut: if its slots are still being sent, the generator moves on to the next sub-pass, or stops. Slots of a cut pass that are already in flight reach only stopped engines.
+With eight engines a diamond step takes one pass in a uni-predicted CU and one or two in a bi-predicted one. A pass whose engines have all stopped by early termination is cut. If its slots are still being sent, the generator moves on to the next sub-pass, or stops. Slots of a cut pass that are already in flight reach only stopped engines.
 
 Row streams, taps and local select
 ----------------------------------
 
-``window_store`` addresses the L0 SRAMs with the row of group 0 and the L1 SRAMs with the row of group 1. In a uni-predicted CU both groups read the same rows, and the list of each stream is selected after the read-data registers. The select of each stream comes from a register of its own, loaded a cycle after the CU's list mask, and is placed beside the stream's multiplexers in the channel. ``row_aligner`` cuts 24 samples from column ``clamp(6+cx, 0, 12)``, which hold every column that a candidate within 2 of the center can read. An engine's candidate starts at local column ``8+x-start`` (0 to 4) of the span: left-part samples are span columns ``local`` to ``local+3``, top phase 0 columns ``local+4`` to ``local+11`` and phase 1 columns ``local+12`` to ``local+19``.
+``window_store`` addresses the L0 SRAMs with the row of group 0 and the L1 SRAMs with the row of group 1. In a uni-predicted CU both groups read the same rows, and the list of each stream is selected after the read-data registers. The select of each stream comes from a register of its own, loaded a cycle after the CU's list mask, and is placed beside the stream's multiplexers in the channel. ``row_aligner`` cuts 24 samples from column ``clamp(6+cx, 0, 12)``, which hold every column that a candidate within 2 of the center can read. An engine's candidate starts at local column ``8+x-start`` (0 to 4) of the span. Its left-part samples are span columns ``local`` to ``local+3``, top phase 0 columns ``local+4`` to ``local+11`` and phase 1 columns ``local+12`` to ``local+19``.
 
 ``template_queue`` loads the eight words of the CU's template into the template register in the eight cycles after the start, and template writes wait through ``write_ready`` meanwhile. The center pass starts in the same cycle as the first read, and template word ``k`` is in the register by the cycle in which the first slot that needs it is at the align stage, so the load adds no cycles to a CU. Each group has a shift register of nine 8-sample stages. Stage ``2k`` is tap ``k``, which carries template row ``t0+2-k`` for candidates at ``dy = k-2``, where ``t0`` is the template row of a candidate at ``dy = 0`` in the current slot. A new template row enters at the tap of the pass's lowest ``dy`` (the taps before it are unused in that pass), always starting with row -4. During two-slot rows the register moves one stage a slot, so an odd stage holds the other half of the row ahead of it. During one-slot rows it moves two stages a slot. Each engine takes the tap of its own ``dy``.
 
@@ -128,7 +128,7 @@ The table gives the cycles of the RTL from the last accumulate of a step (cycle 
      - last accumulate, cost and stop flag registered
      - ``cost_engine``
    * - 1
-     - pass end detected; least cost of each group, every pair of engines compared at once
+     - pass end detected, least cost of each group with every pair of engines compared at once
      - ``step_controller``
    * - 2
      - group winners against the running best (strictly less), pattern position of the winner registered
@@ -303,7 +303,7 @@ Interfaces between the compute units
 Performance
 -----------
 
-These figures come from simulation of the RTL with the reference model's cases, streams always valid and results always ready. The timing figure is an estimate from a synthesis of the RTL to ASAP7 RVT cells at the slow corner, timed without placement or wires.
+The cycle figures come from simulation of the RTL with the reference model's cases, streams always valid and results always ready. The loop estimate comes from a synthesis of the RTL to ASAP7 RVT cells at the slow corner, timed without placement or wires, and the last row from the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +311,11 @@ These figures come from simulation of the RTL with the reference model's cases, 
    * - Figure
      - Value
    * - workload, cycles per CU, ``ENGINES = 8``
-     - 288 (uni-predicted 160, uni-predicted IC 400, bi-predicted 213, bi-predicted IC 538)
-   * - workload, cycles per CU, ``ENGINES = 6`` and ``4``
+     - 288 in signoff-3 (uni-predicted 160, uni-predicted IC 400, bi-predicted 213, bi-predicted IC 538)
+   * - workload, cycles per CU, ``ENGINES = 6`` and ``4`` (Engine count record, RTL before commit fa0b88a)
      - 326 and 388
-   * - worst step latency, every case run without backpressure
-     - 10 cycles
+   * - worst step latency, every case run without backpressure (Verification, Step latency)
+     - 10 cycles, and the latency step of signoff-3 passed
    * - accumulate, compare and terminate loop, estimated slack at 941 ps
      - +170 ps
    * - the same loops on the routed layout at SS, extracted (signoff-3)

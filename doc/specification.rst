@@ -11,7 +11,7 @@ Algorithm
 Window and template
 ~~~~~~~~~~~~~~~~~~~
 
-A window ``R`` is 36 x 36 samples with the CU's origin at row 12, column 12. A CU is ``W`` wide and ``H`` high, each 8 or 16. The template ``T`` is L-shaped and four samples deep: the top part is rows -4 to -1 over columns 0 to ``W-1``, and the left part is rows 0 to ``H-1`` over columns -4 to -1. It has ``N = 4W + 4H`` samples (64, 96 or 128).
+A window ``R`` is 36 x 36 samples with the CU's origin at row 12, column 12. A CU is ``W`` wide and ``H`` high, each 8 or 16. The template ``T`` is L-shaped and four samples deep. Its top part is rows -4 to -1 over columns 0 to ``W-1``, and its left part is rows 0 to ``H-1`` over columns -4 to -1. It has ``N = 4W + 4H`` samples (64, 96 or 128).
 
 For an offset ``(x, y)``, template sample ``T(r, c)`` is compared with window sample ``R(12 + y + r, 12 + x + c)``.
 
@@ -43,7 +43,7 @@ A diamond step costs the points ``(0,-2)``, ``(1,-1)``, ``(2,0)``, ``(1,1)``, ``
 
 One cross step follows, with the points ``(0,-1)``, ``(1,0)``, ``(0,1)``, ``(-1,0)`` and the same rules. Its winner is the list's result, with the winner's cost.
 
-Skipping visited points changes no result: the center's cost is never above that of a visited point, and the center is always the earlier candidate. Early termination of a candidate whose partial cost has reached the best cost known at the start of its pass changes no result either, since that best belongs to an earlier candidate.
+Skipping visited points changes no result, because the center's cost is never above that of a visited point and the center is always the earlier candidate. Early termination of a candidate whose partial cost has reached the best cost known at the start of its pass changes no result either, since that best belongs to an earlier candidate.
 
 Compensation
 ~~~~~~~~~~~~
@@ -56,14 +56,14 @@ Without IC the result has ``scale = 32`` and ``offset = 0``. With IC the compens
 
 If ``den`` is 0 the scale is 32. Otherwise, with ``k = max(0, bitlen(den) - 6)``, ``dn = den >> k`` and ``nk = num >> k`` (arithmetic):
 
-- if ``nk < 0`` the scale is 0;
-- otherwise ``scale = min(127, (min(nk, 511) * rdiv[dn] + 2^10) >> 11)``, where ``rdiv[d] = (2^16 + d/2) / d`` in integer division, for ``d`` from 1 to 63.
+- If ``nk < 0``, the scale is 0.
+- Otherwise ``scale = min(127, (min(nk, 511) * rdiv[dn] + 2^10) >> 11)``, where ``rdiv[d] = (2^16 + d/2) / d`` in integer division, for ``d`` from 1 to 63.
 
 The offset is
 
 ``offset = clamp(((32*Sy - scale*Sx) * rmean[N] + 2^20) >> 21, -1024, 1023)``
 
-Stated widths: ``Sx`` and ``Sy`` fit in 17 bits, ``Sxx`` and ``Sxy`` in 27, and ``num`` and ``den`` in 36 bits signed.
+``Sx`` and ``Sy`` fit in 17 bits, ``Sxx`` and ``Sxy`` in 27, and ``num`` and ``den`` in 36 bits signed.
 
 Reference model and cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +92,7 @@ The RTL was frozen at commit a6fa834. The outline was then derived from the synt
    * - aspect ratio
      - 1.015
    * - starting utilization
-     - 54.0% (13,336.7 um² of cells and 14,004.9 um² of SRAMs)
+     - 54.0% (13,336.7 um² of cells in the synthesis of place-7 and place-8, and 14,004.9 um² of SRAMs)
 
 The floorplan check holds every later placement to this outline, and the specification's die-area goal holds it to 52,618 um². From now on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit message, and a change that alters the outline needs the outline above changed with it.
 
@@ -104,6 +104,6 @@ Changes after the freeze:
    * - Change
      - Reason
      - Checked by
-   * - The row stream select (``read_source``) of each row aligner comes from a register of its own, loaded a cycle after the CU's list mask, in place of logic on the mask. Two flops are added, and cells of the synthesized netlist went from 13,336.7 to 13,178.9 um².
-     - In eco-1 and route-3 every one of the worst extracted setup paths ran from the step controller's mask registers, in the engine area, to the aligners' registers, over about 130 um of wire to the select fanout in the channel (review finding C5).
-     - All bench runs, the step latency check, and the equivalence and gate-level checks of the sign-off run. The synthesized netlist holds both registers (``u_step_controller.read_source0`` and ``read_source1``).
+   * - The row stream select (``read_source``) of each row aligner comes from a register of its own, loaded a cycle after the CU's list mask, in place of logic on the mask. Two flops are added, and cells of the synthesized netlist went from 13,336.7 to 13,178.9 um² (place-11).
+     - In eco-1 and route-3 every one of the worst extracted setup paths ran from the step controller's mask registers, in the engine area, to the aligners' registers, over about 130 um of wire to the select fanout in the channel (Design review, finding C5).
+     - All bench runs, the step latency check, equivalence (6 of 6) and the gate-level simulations (22 of 22) in signoff-3. The synthesized netlist holds both registers (``u_step_controller.read_source0`` and ``read_source1``).
