@@ -3,18 +3,14 @@ KARAWANKS-TMR integration notes
 
 KARAWANKS-TMR is delivered as one flat ASAP7 hard macro, ``tmr``, of 227.664 by 231.12 um with nine ``fakeram7_64x256`` SRAMs inside. One instance sits in each of the two decoder cores. The block has a core clock ``clk`` (941 ps), an asynchronous fabric clock ``hclk`` (2.5 ns) for its AHB-Lite registers, a core reset and a fabric reset, 503 signal pins on its west, south and east edges, and one supply pair whose pins are the M9 straps. Ports, formats and register behaviour are given in the interface document.
 
-The block is not signed off. One layout, route-6 with eco-3 at commit 2fdf690, underlies both the sign-off figures below (signoff-3) and the hand-off views with the figures read from them (views-2). signoff-3 ended SIGNOFF FAIL on three misses, all at the fast corner and all listed in ``signoff/pending``:
+The block is signed off. The release run (release-1.0) built it from an empty build folder on a fresh clone of commit 2ee3c4a, and the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF, with every project check passing. The figures below and the hand-off views come from that run's layout.
 
-- hold on one port path, ``scan_in[1]`` into ``u_step_controller.gen_machine[1].option_skip_q[29]/SI``, missed by 0.157 ps
-- the slew at 16 scan-enable (SE) pins, 0.334 ns against Liberty's 0.32 ns
-- the load of one driver, 23.08 fF against 23.04 fF
-
-Setup passes in every mode and corner. The clock-pin slew is within its 60 ps at every corner (worst 56.1 ps at SS, 50.5 ps at TT and 49.0 ps at FF), and DRC, LVS, IR drop, power, crossings, equivalence and the gate-level simulations pass. The command's clock check failed only because ``signoff/pending`` still listed the clock-pin slew of signoff-2, which this layout meets.
+Setup has +17.0 ps at SS in the functional mode and hold has at least +7.4 ps at every corner in both modes. The clock-pin slew is within its 60 ps at every corner (worst 55.9 ps at SS, 50.0 ps at TT and 48.6 ps at FF). No pin is over its slew or capacitance limit, and DRC, LVS, IR drop, power, crossings, equivalence and the gate-level simulations pass.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views``, or into the folder named by ``VIEWS``, from the final database of the flow (``build/flow/6_final.odb`` with its netlist and GDS). It runs ``flow/views.tcl`` in five OpenROAD sessions: one for each mode at each corner, each with only that corner's libraries loaded, and last the abstract. Each corner has a session of its own because, with both corners loaded, the fast view took the slow corner's clock-to-output. The functional session of a corner extracts the parasitics and writes that corner's SPEF, and every timing session reads the SPEF back, since extraction alone does not annotate the timer. The five sessions took 10 minutes together in views-2.
+``make views`` writes the views into ``build/views``, or into the folder named by ``VIEWS``, from the final database of the flow (``build/flow/6_final.odb`` with its netlist and GDS). It runs ``flow/views.tcl`` in five OpenROAD sessions: one for each mode at each corner, each with only that corner's libraries loaded, and last the abstract. Each corner has a session of its own because, with both corners loaded, the fast view took the slow corner's clock-to-output. The functional session of a corner extracts the parasitics and writes that corner's SPEF, and every timing session reads the SPEF back, since extraction alone does not annotate the timer. The five sessions took 10 minutes together in release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -45,14 +41,14 @@ The abstract is written from the database, not by the stock abstract writer, whi
 
 Each Liberty view is written by ``write_timing_model`` from the mode's boundary SDC without its ``set_driving_cell``, so that the parent adds its own driver once, and with the flow's derates (5% on-chip variation, 10% on the SRAMs), which the model then carries. The writer's cell area and supply pins are replaced, so each view gives the die area (52,617.704 um²) as its area, a ``voltage_map``, and ``VDD`` and ``VSS`` as ``pg_pin`` groups. There is no typical-corner view.
 
-``make read-views`` reads the set back as a parent level reads it (``scripts/read_views.tcl``): the LEF by a line parser and by OpenROAD with the kit's technology LEF, each Liberty view by a line parser and by OpenSTA in a parent netlist that holds ``tmr`` as one cell, each SDC view against that parent, and the GDS by KLayout. It fails on a missing view, a pin or obstruction in the keep-out, an SDC line that is not a plain SDC command, a Liberty view without scan arcs, and any line that it does not parse. ``make read-views-selftest`` runs it on five bad copies of the views, each of which must fail with its own message. ``make signoff`` runs the views and both targets. In views-2 the read-back passed and the self-test caught all five copies.
+``make read-views`` reads the set back as a parent level reads it (``scripts/read_views.tcl``): the LEF by a line parser and by OpenROAD with the kit's technology LEF, each Liberty view by a line parser and by OpenSTA in a parent netlist that holds ``tmr`` as one cell, each SDC view against that parent, and the GDS by KLayout. It fails on a missing view, a pin or obstruction in the keep-out, an SDC line that is not a plain SDC command, a Liberty view without scan arcs, and any line that it does not parse. ``make read-views-selftest`` runs it on five bad copies of the views, each of which must fail with its own message. ``make signoff`` runs the views and both targets. In release-1.0 the read-back passed and the self-test caught all five copies.
 
 Outline and pins
 ----------------
 
 The die is 227.664 by 231.12 um (52,618 um²), fixed at RTL freeze (Specification, RTL freeze), with its origin at the south-west corner. The sides below hold for the macro placed in R0. Each interface is spread over its own span of an edge, and each pin is a 0.084 um deep rectangle at the edge, centred on a track of its layer.
 
-.. list-table:: Signal pins in the views-2 abstract (pin centres, um)
+.. list-table:: Signal pins in the abstract of release-1.0 (pin centres, um)
    :header-rows: 1
 
    * - Edge
@@ -101,7 +97,7 @@ The nine SRAMs lie in the west and north of the block, under its own grid and it
 Keep-out and layers
 -------------------
 
-The 20 by 20 um box from (207.664, 211.12) to the north-east corner (227.664, 231.12) is reserved for the SoC's process and temperature monitor. It is empty on every layer of the block: placement is blocked there, every routing and cut layer is obstructed, the power grid and the rows stop outside it, and no pin lies beside it. The abstract leaves it out of every obstruction and of the overlap outline, so the parent places the monitor there and routes to it. In views-2 the read-back found no pin or obstruction of the abstract in it, and no shape of a layer of the kit's layer table in it in the GDS.
+The 20 by 20 um box from (207.664, 211.12) to the north-east corner (227.664, 231.12) is reserved for the SoC's process and temperature monitor. It is empty on every layer of the block: placement is blocked there, every routing and cut layer is obstructed, the power grid and the rows stop outside it, and no pin lies beside it. The abstract leaves it out of every obstruction and of the overlap outline, so the parent places the monitor there and routes to it. In release-1.0 the read-back found no pin or obstruction of the abstract in it, and no shape of a layer of the kit's layer table in it in the GDS.
 
 Signals inside the block use M1 to M7, with routing on M2 to M7 and M1 for the cells' pins and rails. M8 and M9 carry only the power grid. Because the abstract obstructs M1 to V8 over the face, the parent can cross the block only on M9, between its straps.
 
@@ -193,7 +189,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output into 10
 
 The SDCs count each budget from the clock edge at the block's ``clk`` or ``hclk`` pin, and the block closed them against its own registers, which see that edge one insertion delay later. The parent must therefore clock its registers on paths to and from the block one mean insertion delay after the block's clock pin, that is, balanced with the block's registers.
 
-.. list-table:: Insertion delay from the clock pin to the register clock pins (views-2, ps)
+.. list-table:: Insertion delay from the clock pin to the register clock pins (release-1.0, ps)
    :header-rows: 1
 
    * - Clock
@@ -206,40 +202,40 @@ The SDCs count each budget from the clock edge at the block's ``clk`` or ``hclk`
    * - ``clk``
      - SS
      - 11,697
-     - 319.6
-     - 244.7
-     - 376.0
-     - 355.7
+     - 320.0
+     - 245.0
+     - 382.0
+     - 356.1
    * - ``clk``
      - FF
      - 11,697
-     - 196.5
-     - 149.1
-     - 240.9
-     - 210.0
+     - 196.8
+     - 149.4
+     - 247.1
+     - 210.3
    * - ``hclk``
      - SS
      - 483
      - 186.2
-     - 169.5
+     - 169.4
      - 202.6
      - 214.3
    * - ``hclk``
      - FF
      - 483
      - 121.5
-     - 110.6
-     - 132.4
-     - 133.0
+     - 110.4
+     - 132.5
+     - 132.9
 
-The figures were measured in views-2 on the layout of commit 2fdf690 with extracted parasitics and the views' derates, from an ideal edge at the pin and without the SRAM clock pins. The last column counts from the edge before the SDC's driving cell, as the flow's budgets did, and agrees with the clock arrival that the sign-off command reports in signoff-3. The same figures stand at the head of each SDC view. The Liberty views carry the ``clk`` tree path as well (275.7 to 394.3 ps at SS and 162.3 to 241.0 ps at FF in views-2).
+The figures were measured in the release run (release-1.0, commit 2ee3c4a) with extracted parasitics and the views' derates, from an ideal edge at the pin and without the SRAM clock pins. The last column counts from the edge before the SDC's driving cell, as the flow's budgets did, and agrees with the clock arrival that the sign-off command reports in the same run. The same figures stand at the head of each SDC view. The Liberty views carry the ``clk`` tree path as well (276.1 to 398.3 ps at SS and 162.6 to 247.9 ps at FF in release-1.0).
 
-Note that outputs counted from the block's clock pin miss their budgets unless the parent's registers are clocked one insertion delay later. Of the sampled ports in views-2, four outputs miss at SS counted from the pin: ``cmd_ready`` by 155.9 ps, ``res_data[0]`` by 70.8 ps, ``scan_out[0]`` by 65.2 ps and ``win_tready`` by 31.0 ps. With the parent's registers clocked one mean insertion delay later they have 163.7, 248.8, 254.4 and 288.6 ps. At FF every sampled output meets its budget from the pin. Inputs show the same effect on hold: ``win_tdata[0]`` has -212.5 ps of hold at SS counted from the pin and +107.1 ps with the parent's register clocked one insertion delay later.
+Note that outputs counted from the block's clock pin miss their budgets unless the parent's registers are clocked one insertion delay later. Of the sampled ports in release-1.0, four outputs miss at SS counted from the pin: ``cmd_ready`` by 155.8 ps, ``res_data[0]`` by 70.8 ps, ``scan_out[0]`` by 65.4 ps and ``win_tready`` by 31.2 ps. With the parent's registers clocked one mean insertion delay later they have 164.2, 249.2, 254.6 and 288.8 ps. At FF every sampled output meets its budget from the pin. Inputs show the same effect on hold: ``win_tdata[0]`` has -212.7 ps of hold at SS counted from the pin and +107.3 ps with the parent's register clocked one insertion delay later.
 
 Hold margin
 ~~~~~~~~~~~
 
-The block's hold is mended to at least +6 ps at SS and FF, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. This is the block's design rule, and the current layout does not meet it. signoff-3 reads +9.6 ps at SS, +5.6 ps at TT and -0.157 ps at FF, the same in both modes. The miss at FF is the port path from ``scan_in[1]`` into ``u_step_controller.gen_machine[1].option_skip_q[29]/SI``, whose capturing flop is clocked later than the mean register arrival from which the input budget counts (58 ps later at SS in route-6). Threshold swaps cannot mend it, so it needs a hold buffer at the routing stage and a new route.
+The block's hold is mended to at least +6 ps at SS and FF, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl`` and ``flow/eco_cells.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. release-1.0 reads +10.9 ps at SS, +9.6 ps at TT and +7.4 ps at FF, the same in both modes. The port path from ``scan_in[1]`` into ``u_step_controller.gen_machine[1].option_skip_q[29]/SI``, whose capturing flop is clocked later than the mean register arrival from which the input budget counts, has a hold buffer of the ECO stage.
 
 Power
 -----
@@ -248,16 +244,16 @@ The block has one supply, VDD with VSS. Its supply pins are 11 VDD and 11 VSS st
 
 The parent grid must meet each M9 strap at least every 43.2 um along it. The block's static IR drop was computed with exactly these points as its sources: the first 21.6 um from the strap's south end and then every 43.2 um, five on each strap and 55 on each net. The ``[power]`` table of ``signoff/tmr.toml`` lists them, and ``scripts/power_sources.tcl`` prints them from the power grid. A sparser connection raises the drop inside the block above the figure below.
 
-signoff-3 measured a static IR drop of 1.62% (11.35 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%.
+release-1.0 measured a static IR drop of 1.62% (11.35 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%.
 
-On the testbench's workload run (Verification, Runs) signoff-3 reports 95.5 mW for the block, of which 54.3 mW in the SRAMs, 13.4 mW in the clock network and 1.24 mW of leakage. The SRAM has a typical-only model, so every figure that rests on it is an estimate: the power, the IR drop, and the clock insertion delays in the part that the SRAM clock pins load.
+On the testbench's workload run (Verification, Runs) release-1.0 reports 95.5 mW for the block, of which 54.3 mW in the SRAMs, 13.4 mW in the clock network and 1.24 mW of leakage. The SRAM has a typical-only model, so every figure that rests on it is an estimate: the power, the IR drop, and the clock insertion delays in the part that the SRAM clock pins load.
 
 Scan
 ----
 
 The block has nine scan chains, stitched by location after global placement. Every flip-flop is an SDFH scan flop, which drives only QN, so each flop inverts the pattern that it shifts and a chain's output is inverted when the chain holds an odd number of flops. SRAMs and clock gates are not scanned. With ``scan_en`` at 1 every flop takes its scan input and every clock gate is open. Both clocks shift at 100 MHz (10 ns).
 
-.. list-table:: Chains of the final netlist (signoff-3)
+.. list-table:: Chains of the final netlist (release-1.0)
    :header-rows: 1
 
    * - Chains
@@ -273,7 +269,7 @@ The block has nine scan chains, stitched by location after global placement. Eve
      - ``scan_in[8]``, ``scan_out[8]``
      - 483
 
-A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at most 1,500 flops a chain (Floorplan, Scan). In signoff-3 a pseudo-random pattern shifted through every chain of the final netlist, 12,180 flops in all, with no wrong bit in 2,992 cycles (``scripts/scan_shift/run.sh``).
+A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at most 1,500 flops a chain (Floorplan, Scan). In release-1.0 a pseudo-random pattern shifted through every chain of the final netlist, 12,180 flops in all, with no wrong bit in 2,992 cycles (``scripts/scan_shift/run.sh``).
 
 .. list-table:: Timing models by mode
    :header-rows: 1
@@ -296,11 +292,10 @@ A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at mo
 What was not checked
 --------------------
 
-- The views and the sign-off figures describe the layout of commit 2fdf690, which is not signed off. A new route that mends the three misses at FF will change them.
 - ``scan_en`` is held constant in both sign-off SDCs, so its path is in no sign-off check. The shift views carry its arcs, but no budget for it was signed off.
 - The views carry the block's own derates. A parent that derates the block's arcs again counts them twice, so the ``tmr`` cell must be left out of the parent's cell derates.
 - The model writer gives one delay table for each output arc, so the output hold margins come from late delays and are optimistic by the early-to-late spread, which was not measured.
 - The LEF was read by OpenROAD and by the project's parser only. No parent has been placed or routed with it, and no flat timing of a parent with the block has been run.
 - The SS and FF SPEFs come from one extraction, since the kit's rules have a single corner. The read-back read only the SPEF headers and the module line of the netlist.
 - The GDS holds two layers outside the kit's layer table, written by the finishing stage and left in place: the die outline on 235/0 and, on 31/0, the placement blockage over the keep-out.
-- The IR drop counts 3 mW for each SRAM, as the specification asks, while the power analysis gives the nine SRAMs 54.3 mW together (signoff-3). Both rest on the typical-only SRAM model.
+- The IR drop counts 3 mW for each SRAM, as the specification asks, while the power analysis gives the nine SRAMs 54.3 mW together (release-1.0). Both rest on the typical-only SRAM model.

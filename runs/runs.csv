@@ -31,3 +31,4 @@ eco-3,2026-12-25,f061b18,eco,10.0,0.0,-3.9,-,0,-,-
 views-2,2026-12-25,2fdf690,views,-,-,-,-,-,-,-
 signoff-3,2026-12-25,2fdf690,signoff,10.0,0.0,-0.157,0,0,15682.4,126316
 eco-4,2026-12-25,cb83234,eco,-33.2,-33.2,6.9,-,0,-,-
+release-1.0,2026-12-26,2ee3c4a,signoff,17.0,0.0,7.4,0,0,15683.3,126327
