@@ -292,6 +292,34 @@ A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at mo
 What was not checked
 --------------------
 
+The sign-off command prints a note wherever a check left something out or rests on an estimate. The notes of release-1.0 are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it left out
+   * - drc
+     - The deck ran on 111 of the die's 552 windows, a fifth of the die drawn by the command's seed, so the "0 markers" of release-1.0 hold for those windows only. The SRAMs are black boxes taken as their LEF pins. 69,358 markers lie in 15 rules that stock blocks of the kit break too, and are not judged.
+   * - lvs
+     - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins and no device was extracted, so the check shows connectivity only. The SRAMs are black boxes taken as their LEF pins.
+   * - equiv, rtl
+     - The final netlist was compared with the synthesized netlist and with the RTL with ``scan_en`` at 0 only, and the ``scan_out`` ports were not compared. The comparison with the RTL is not a full proof: 85 of its 40,203 compare points rest on 20,000 random cycles. The command names three of them, bits 15 to 17 of engine 0's scaled cost (``gen_engine[0].u_cost_engine.scaled``).
+   * - power, ir
+     - The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM's power is only what its typical Liberty gives, and the IR drop counts 3 mW for each SRAM, as the specification asks. The drop is static, with ideal supplies at the 55 points of each net given above.
+   * - slack, corners
+     - Every path that touches an SRAM is an estimate, since the SRAM's timing view is typical only. One set of RC rules serves the slow and the fast corner.
+   * - crossings
+     - Only the structure of each crossing was checked. Gray coding, pulse widths and the data's stability are left to the testbench. The shift mode was not searched, and an input that the SDC times against a clock is taken as synchronous unless a crossing names it.
+   * - electrical
+     - Neither Liberty nor the SDC limits fanout, so no fanout was judged.
+   * - constrained
+     - ``rst_n`` is timed by ``set_max_delay`` alone, with no port budget.
+   * - routing
+     - Nets with a non-default rule were held to the LEF's spacing, not to the rule's own.
+
+Further items that no check covered:
+
 - ``scan_en`` is held constant in both sign-off SDCs, so its path is in no sign-off check. The shift views carry its arcs, but no budget for it was signed off.
 - The views carry the block's own derates. A parent that derates the block's arcs again counts them twice, so the ``tmr`` cell must be left out of the parent's cell derates.
 - The model writer gives one delay table for each output arc, so the output hold margins come from late delays and are optimistic by the early-to-late spread, which was not measured.

@@ -6,7 +6,7 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the routed block of the release run (release-1.0, commit 2ee3c4a): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: signed off.** The release run (release-1.0) built the block from an empty `build/` on a fresh clone of commit 2ee3c4a and ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing and `signoff/pending` empty. The RTL was frozen at a6fa834 and changed once since, with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the run left out. The clock skew over all `clk` pins is 100.8 ps at SS, above the 60 ps first aimed at, for the reasons given in doc/floorplan.rst.
+**Status: signed off.** The release run (release-1.0) built the block from an empty `build/` on a fresh clone of commit 2ee3c4a and ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing and `signoff/pending` empty. The RTL was frozen at a6fa834 and changed once since, with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the run left out, from the sign-off command's own notes. Among them, the DRC deck ran on 111 of the die's 552 windows, LVS traced the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes, equivalence was compared with `scan_en` at 0 only and 85 of 40,203 compare points rest on 20,000 random cycles rather than a proof, and the power activity comes from a simulation without cell delays, so glitch power is left out. The clock skew over all `clk` pins is 100.8 ps at SS, above the 60 ps first aimed at, for the reasons given in doc/floorplan.rst.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Figures from the release run release-1.0 (runs/release-1.0.rst): `make signoff` 
 | SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) | release-1.0 steps |
 | cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | release-1.0 |
 | routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | release-1.0 |
-| DRC, LVS | clean | 0 markers outside the stock rules, LVS clean with SRAMs as black boxes | release-1.0 |
+| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | release-1.0 |
 | power on the workload | reported | 95.5 mW, of which SRAMs 54.3 mW (estimate) | release-1.0 |
 | static IR drop | ≤ 3% | 1.62% (11.3 mV), 55 source points a rail on M9 | release-1.0 |
 | scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit | release-1.0 steps |
