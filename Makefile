@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include model/model.mk
 -include tb/tb.mk
+-include tb/sram/sram.mk
 -include flow/flow.mk
 -include flow/backend.mk
 

@@ -107,3 +107,9 @@ Changes after the freeze:
    * - The row stream select (``read_source``) of each row aligner comes from a register of its own, loaded a cycle after the CU's list mask, in place of logic on the mask. Two flops are added, and cells of the synthesized netlist went from 13,336.7 to 13,178.9 um² (place-11).
      - In eco-1 and route-3 every one of the worst extracted setup paths ran from the step controller's mask registers, in the engine area, to the aligners' registers, over about 130 um of wire to the select fanout in the channel (Design review, finding C5).
      - All bench runs, the step latency check, equivalence (6 of 6) and the gate-level simulations (22 of 22) in signoff-3. The synthesized netlist holds both registers (``u_step_controller.read_source0`` and ``read_source1``).
+   * - Each SRAM wrapper (``sram_64x256``) has an integrated clock gate beside the macro's clock pin, enabled by the macro's ``ce``, with its scan enable tied low. The macro does nothing on an edge without ``ce``, so no result changes. In scan shift the gate follows ``ce`` as in function, since the SRAMs are in no chain.
+     - release-1.0 measured 95.5 mW on the workload, of which 54.3 mW in the SRAMs, because the kit's SRAM power model charges its clock-pin energy on every edge whatever ``ce``. Each SRAM's ``ce`` is high in 5% (template) to 38% (window banks) of the workload's cycles, which gives an expected 17.2 mW less (runs/sram-duty-1.rst).
+     - All bench runs, coverage and mutants (``signoff run --only lock,design,bench,coverage,mutants``), the step latency check, the four-state simulation, and the SRAM clock check (``make sram-clock``). Equivalence and the gate-level simulations run in the release run.
+   * - The row-valid of each engine group in the step controller (``address_valid``) is selected by a two-way select in place of a bit index.
+     - Design review P6 asks that each SRAM's ``ce`` be known from the first reset edge. The index ``source`` comes from ``uni``, which has no reset and is loaded when the first CU starts, so in the four-state simulation the list-1 window SRAMs' ``ce`` and gated clock stayed unknown until then, although both selected bits are 0 after reset. The select gives the same logic and a known valid.
+     - ``make sram-clock``, which failed on the index and passes with the select, and the checks of the row above.

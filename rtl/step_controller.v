@@ -1075,7 +1075,9 @@ module step_controller #(
       wire       source = (g == 1) & !uni;
       wire       owner = (g == 1) & bi;
 
-      wire       address_valid = machine_slot_valid[source];
+      // a select, not an index, so that the valid is known from reset while uni is not yet loaded:
+      // it gates the list's SRAM enables and with them the SRAM clock gates
+      wire       address_valid = source ? machine_slot_valid[1] : machine_slot_valid[0];
       wire       address_first = machine_slot_first[source];
       wire       address_last = machine_slot_last[source];
       wire       address_distance = machine_slot_distance[source];
