@@ -19,17 +19,53 @@ repair_design
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 
-# SRAM clock pins
-# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
-# registers, so their clock pins leave the net now and join the register tree once it is built
-set srams {}
+# SRAM clock gates
+# each SRAM has a clock gate of its own, enabled by its ce (doc/specification.rst, RTL freeze).
+# The gate stands outside the macro's halo level with its clock pin, so that the gated wire to
+# the pin is short, and it joins the clk tree as an ordinary sink.
+set sram_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend srams [list $inst [$pin getNet]]
-  $pin disconnect
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "cts: [$inst getName] has no clock gate on its clock pin"
+  }
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  set width [[$gate getMaster] getWidth]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - round(2.5 * $micron) - $width}]
+    set x [expr {$buffer_x - $width}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + round(2.5 * $micron)}]
+    set x [expr {$buffer_x + $width}]
+  }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  incr sram_gates
+
+  # the macro's clock pin loads 25 fF, on which the gate alone gave 290 ps of slew at the slow
+  # corner (78 ps as ICGx4), so a clock buffer between them drives the pin
+  set macro_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $macro_pin -buffer_name clkbuf_sram_$sram_gates \
+    -net_name clknet_sram_$sram_gates -location [list [expr {double($buffer_x) / $micron}] [expr {double($pin_y) / $micron}]]
 }
-puts "cts: [llength $srams] SRAM clock pins set aside"
+foreach net [$block getNets] {
+  if {[string match clknet_sram_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+detailed_placement
+puts "cts: $sram_gates SRAM clock gates placed beside their macros' clock pins"
 
 # clock trees for clk and hclk
 # with the SRAMs as obstructions, the branch buffers over the wall were pushed east of the template
@@ -148,84 +184,6 @@ while {[llength $queue] > 0} {
 }
 puts "cts: $splits leaf buffers added to keep every clock pin within 30 um of its buffer"
 
-# SRAM clocks on the register tree
-# each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of ungated registers, so that it is clocked with the registers around it
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} continue
-  set registers 0
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    dict lappend leaves [clock_port [[$inst findITerm A] getNet]] $inst
-  }
-}
-
-foreach entry $srams {
-  lassign $entry sram root
-  set port [[lindex [$root getBTerms] 0] getName]
-  if {![dict exists $leaves $port]} {
-    error "cts: no ungated register leaf on $port for [$sram getName]"
-  }
-  set pin [$sram findITerm clk]
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set best 1e12
-  foreach leaf [dict get $leaves $port] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  regsub -all {[^A-Za-z0-9_]+} [$sram getName] _ label
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$label]
-  set net [odb::dbNet_create $block clknet_sram_$label]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # the buffer stands outside the macro's halo, level with the pin
-  set macro_box [$sram getBBox]
-  set width [[$buffer getMaster] getWidth]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - round(2.5 * $micron) - $width}]
-  } else {
-    set x [expr {[$macro_box xMax] + round(2.5 * $micron)}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on a leaf beside %s, %.1f um away" [$sram getName] [$nearest getName] [expr {double($best) / $micron}]]
-}
 global_connect
 estimate_parasitics -placement
 detailed_placement
@@ -245,6 +203,162 @@ proc report_corners {label} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
 }
+# clock balance
+# the builder clocks the clock gates from a tree of their own and balances it against the
+# register tree on average only, which left the clk pins spread over 84 ps at the slow corner.
+# Leaves that drive the latest pins become SLVT first. Then every subtree whose pins all arrive
+# more than the window below the latest pin gets delay buffers at its root, a mix of BUFx12 and
+# BUFx4 (about 18 and 29 ps) that keeps its latest pin under the latest of the block, judged
+# again after each round.
+set balance_window 40.0
+set balance_delays {BUFx12_ASAP7_75t_L 18.0 BUFx4_ASAP7_75t_L 29.0}
+set balance_count 0
+
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -clock clk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return ""
+}
+
+# earliest and latest clock pin under each tree cell, and the cells that drive clock pins only
+proc subtree_range {net} {
+  global arrivals ranges leaves
+  set low 1e9
+  set high -1e9
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[dict exists $arrivals $iterm]} {
+      set range [list [dict get $arrivals $iterm] [dict get $arrivals $iterm]]
+    } else {
+      set output [tree_output [$iterm getInst]]
+      if {$output eq "" || $output eq "NULL" || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      set range [subtree_range $output]
+      dict set ranges $iterm $range
+      incr branches
+    }
+    set low [expr {min($low, [lindex $range 0])}]
+    set high [expr {max($high, [lindex $range 1])}]
+  }
+  if {$branches == 0} {
+    dict set leaves $net [list $low $high]
+  }
+  return [list $low $high]
+}
+
+proc measure_tree {} {
+  global arrivals ranges leaves clock_root
+  set arrivals [clock_arrivals]
+  set ranges [dict create]
+  set leaves [dict create]
+  return [subtree_range $clock_root]
+}
+
+# the fewest delay buffers whose delay lies between the shift wanted and the room left
+proc delay_chain {wanted room} {
+  global balance_delays
+  lassign $balance_delays fast fast_delay slow slow_delay
+  set best ""
+  for {set slow_count 0} {$slow_count <= 4} {incr slow_count} {
+    for {set fast_count 0} {$fast_count <= 4} {incr fast_count} {
+      set delay [expr {$slow_count * $slow_delay + $fast_count * $fast_delay}]
+      if {$delay == 0 || $delay > $room || $delay < 0.6 * $wanted} continue
+      set cost [list [expr {$slow_count + $fast_count}] [expr {abs($wanted - $delay)}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $slow_count $fast_count]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [concat [lrepeat [lindex $best 2] $slow] [lrepeat [lindex $best 3] $fast]]
+}
+
+proc balance_net {net floor ceiling} {
+  global ranges balance_count
+  foreach iterm [$net getITerms] {
+    if {![dict exists $ranges $iterm]} continue
+    lassign [dict get $ranges $iterm] low high
+    if {$low >= $floor} continue
+    set chain [delay_chain [expr {$floor - $low + 5.0}] [expr {$ceiling - $high}]]
+    if {[llength $chain] == 0} {
+      balance_net [tree_output [$iterm getInst]] $floor $ceiling
+      continue
+    }
+    puts [format "cts: delay buffers %s before %s, clock pins at %.1f to %.1f ps" [join $chain {, }] \
+      [[$iterm getInst] getName] $low $high]
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] x y
+    foreach cell $chain {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clkbuf_balance_$balance_count \
+        -net_name clknet_balance_$balance_count -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]]
+      incr balance_count
+    }
+  }
+}
+
+set clock_root [[lindex [[$block findBTerm clk] getBPins] 0] getBTerm]
+set clock_root [$clock_root getNet]
+
+# late leaves
+set fast_leaves 0
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [measure_tree] earliest latest
+  set swapped 0
+  dict for {net range} $leaves {
+    if {[lindex $range 1] < $latest - 6.0} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regsub {^(BUF.*_ASAP7_75t)_L$} $master {\1_SL} faster]} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped
+      }
+    }
+  }
+  incr fast_leaves $swapped
+  if {$swapped == 0} break
+
+  # the estimate must follow swaps made outside the resizer (EST-0104)
+  estimate_parasitics -placement
+}
+puts "cts: $fast_leaves leaves of the latest clock pins made SLVT"
+
+# early subtrees
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [measure_tree] earliest latest
+  puts [format "cts: balance round %d, clk pins %.1f to %.1f ps at the slow corner, %d buffers so far" \
+    $round $earliest $latest $balance_count]
+  if {$latest - $earliest <= $balance_window} break
+  set before $balance_count
+  balance_net $clock_root [expr {$latest - $balance_window}] $latest
+  if {$balance_count == $before} break
+  foreach net [$block getNets] {
+    if {[string match clknet_balance_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [measure_tree] earliest latest
+puts [format "cts: balanced with %d buffers, clk pins %.1f to %.1f ps (%.1f ps) at the slow corner" \
+  $balance_count $earliest $latest [expr {$latest - $earliest}]]
+
 report_corners "cts: before repair"
 report_clock_skew
 report_clock_latency

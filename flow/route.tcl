@@ -13,14 +13,15 @@ set_global_routing_layer_adjustment M2-M7 0.1
 set_wire_rc -clock -layer M5
 
 # global-route estimate
-# extraction of route-3 gave each layer the platform's resistance and capacitance per micron
-# within a few percent, but the estimate still read 24 ps less delay than extraction on the 100
-# worst paths, from the router's detours and vias. With resistance 15% and capacitance 5%
-# higher, the two agree on average (runs/correlation.rst).
+# extraction of release-1.0 gave the long wires in the channel and the aligners' buses 20% to 60%
+# more capacitance per micron than the platform's table, since they run beside each other over
+# their whole length, while their resistance agreed. M2 keeps the table's value, because it
+# carries most of the short nets, which the estimate already overstates (runs/correlation-2.rst).
+set capacitance_factors {M2 1.0 M3 1.3 M4 1.2 M5 1.35 M6 1.3 M7 1.55}
 set handle [open $platform/setRC.tcl]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-    set_layer_rc -layer $layer -resistance [expr {$resistance * 1.15}] -capacitance [expr {$capacitance * 1.05}]
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $capacitance_factors $layer]}]
   }
 }
 close $handle
@@ -44,25 +45,47 @@ proc report_corners {label} {
 report_corners "route: global"
 
 # repair on global-route parasitics, then hold along the scan chains with scan_en at 1
-# the correlated estimate still spreads about 25 ps either side of extraction on the worst paths,
-# and slews went over the limit on 325 pins in signoff-1, so setup and slew keep a margin. Hold
+# on release-1.0's layout the estimate was at most 19 ps optimistic on the 100 worst extracted
+# endpoints (runs/correlation-2.rst), and slews went over the limit on 325 pins in signoff-1, so
+# setup and slew keep a margin. Hold
 # at the fast corner lost 2.4 ps from global route to sign-off in route-2, and the block keeps
 # 6 ps for the chip's flat timing, so hold is repaired to 15 ps here. A margin of 25 ps asked
 # for a buffer on 11,454 endpoints, nearly every scan input (route-4).
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 25 -hold_margin 15 -max_utilization 72 -verbose
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_utilization 72 -verbose
-set_case_analysis 0 [get_ports scan_en]
+# The repaired design is then routed globally again from the start and judged on that route,
+# whose guides the detailed router follows. On release-1.0's layout the incremental route after
+# repair read +11.4 ps at the slow corner and a full route of the same design -114.0 ps, with
+# detours on the aligners' nets that the incremental route did not take. Repair and full route
+# alternate until the full route meets most of the margins, three times at most.
+proc worst {kind corner} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+}
 
-# repair buffers on wires over the template SRAM and the inner column's top lie up to 33 um from
-# the nearest row, past the default reach of 500 sites and 100 rows (DPL-0036 in route-5)
-detailed_placement -max_displacement {1500 300}
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
-check_placement
-estimate_parasitics -global_routing
-report_corners "route: global, repaired"
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -hold -setup_margin 25 -hold_margin 15 -max_utilization 72 -verbose
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 15 -max_utilization 72 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
+  # repair buffers on wires over the template SRAM and the inner column's top lie up to 33 um from
+  # the nearest row, past the default reach of 500 sites and 100 rows (DPL-0036 in route-5)
+  detailed_placement -max_displacement {1500 300}
+  global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+  check_placement
+  estimate_parasitics -global_routing
+  report_corners "route: global, repaired $round"
+
+  global_route -congestion_report_file $reports/5_route_congestion_full.rpt -verbose
+  estimate_parasitics -global_routing
+  report_corners "route: global, full $round"
+  if {[worst max slow] >= 15.0 && [worst min slow] >= 10.0 && [worst min fast] >= 10.0} break
+}
+
+# the detailed route starts only from a full global route that meets timing
+if {[worst max slow] < 0.0 || [worst min slow] < 0.0 || [worst min fast] < 0.0} {
+  error "route: the full global route misses timing, so the detailed route does not start"
+}
 
 # antennas
 # the technology LEF of ASAP7 has no antenna rules, so this normally finds nothing

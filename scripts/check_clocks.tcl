@@ -9,6 +9,13 @@ set corners {slow typical fast}
 # corner, which bounds the typical corner's limit of the sign-off command
 set clock_pin_slew_limit 60.0
 
+# skew of clk over every register and SRAM clock pin at the slow corner, the release 1.1 target;
+# a value can be named for a test of this script
+set clock_skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 60.0}]
+if {![string is double -strict $clock_skew_limit]} {
+  error "check_clocks: CLOCK_SKEW_LIMIT must be in ps, not $clock_skew_limit"
+}
+
 # wires come from extraction of the routed layout, or from the placement estimate of the
 # clock-tree stage for a database that is not yet routed
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
@@ -309,6 +316,11 @@ if {![info exists ::env(CLOCK_STEP)]} {
       [expr {$late_max - $late_min}] $worst $worst_pin [expr {$limit eq "" ? "none in the SDC" : "$limit ps"}]]
     if {$over > 0} {
       puts "$label: $name has $over tree pins over the slew limit"
+    }
+    if {$name eq "clk" && $corner eq "slow" && $late_max - $late_min > $clock_skew_limit} {
+      puts [format "$label: clk skew %.1f ps over every clock pin is over the limit of %.1f ps" \
+        [expr {$late_max - $late_min}] $clock_skew_limit]
+      incr failures
     }
   }
 

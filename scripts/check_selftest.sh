@@ -62,6 +62,8 @@ fi
 
 expect_failure clocks_no_database "is missing" DATABASE="$work/none.odb" $clocks
 expect_failure clocks_slew "over the limit of 10 ps" SDC_FUNC="$work/slew_func.sdc" SDC_SHIFT="$work/slew_shift.sdc" $clocks
+expect_failure clocks_skew "is over the limit of 10.0 ps" CLOCK_SKEW_LIMIT=10 $clocks
+expect_failure clocks_bad_skew_limit "must be in ps" CLOCK_SKEW_LIMIT=sixty $clocks
 expect_failure loops_no_database "is missing" DATABASE="$work/none.odb" $loops
 expect_failure loops_multicycle "func exception touches the accumulate loop" SDC_FUNC="$work/multicycle.sdc" $loops_estimate
 expect_failure loops_case_analysis "engine 2: func exception touches the accumulate loop" SDC_FUNC="$work/case_analysis.sdc" $loops_estimate
