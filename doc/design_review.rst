@@ -164,3 +164,48 @@ Findings at closure and hand-off
      - Liberty views made from the functional constraints, with ``scan_en`` held at 0, carry no arcs for ``scan_en``, so the parent has no model of the block in scan shift.
      - Shift-mode models at each corner, with ``scan_en`` free. The integration notes state which model serves which mode.
      - Read-back of the views by ``scripts/read_views.tcl``, which fails on a Liberty view without scan arcs, and its self-test (views-1, views-2).
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree, the repair steps and the ECO around it (Floorplan, Clock tree). Its plan was reviewed on the figures of release-1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - Extraction took release-1.0's hold from +17.3 ps (SS) and +8.3 ps (FF) at global route to -13.2 and -7.7 ps, and a hold margin of 25 ps asked for a buffer on 11,454 endpoints (route-4). A power step at the routing stage that mends hold only to 6 ps, sizes drivers toward their slew limits and makes the RVT swaps that the ECO uses for hold would send thousands of endpoints to an ECO built for a few hundred.
+     - The routing stage keeps its margins of 25 ps setup, 15 ps hold and 20% on slew and load. Fewer hold buffers come from the balanced tree alone. Threshold recovery is done only in the ECO, on extracted parasitics.
+     - The routing stage's margins and repair counts in the routing record of release 1.1, and the ECO record's hold and limit counts before and after.
+   * - P2
+     - high
+     - The estimate was 24.6 ps optimistic on average and 57.3 ps at the 90th percentile on route-6's worst paths. The ECO swapped only while setup was below 0 ps, to a 10 ps margin, so a result between 0 and +17 ps would ship unchanged and release-1.0's +17.0 ps would be lost.
+     - No sizing down at the routing stage beyond what its margins allow. The ECO's threshold swaps aim at +25 ps of setup at SS, which covers the 5 ps that the detailed router varies between builds, and threshold recovery keeps that target.
+     - The ECO record and the signed-off setup at SS.
+   * - P3
+     - medium
+     - Skew reads the same on placement parasitics and on extracted wires, so the skew on the worst path costs it in both and opens no gap between them. The gap of 76 ps between the routing stage's figure (+11.4 ps) and extraction (-64.8 ps) in route-6 comes from the estimate of the channel wires and from judging the repaired design on an incremental global route.
+     - The estimate's capacitance is raised by layer, from extraction of release-1.0 (correlation-2). The repaired design is routed globally again from the start and judged on that route, whose guides the detailed router follows.
+     - correlation-2, and the comparison of the full global route with extraction in the routing record of release 1.1.
+   * - P4
+     - medium
+     - A saving of 4.1 mW outside the SRAMs has three small sources (1.24 mW of leakage, hold buffers that must partly stay, sizing down on a thin setup budget), while padding buffers add to the 13.4 mW of the clock network, and each attempt costs a sign-off run of over four hours.
+     - A clock gate for each SRAM, since the kit's model charges the SRAM's clock-pin energy on every edge whatever ``ce``. The saving is measured first from each SRAM's ``ce`` duty on the workload, and power is read in the flow on the routed database. The clock network is held at 13.4 mW and the logic without the SRAMs at 41.2 mW.
+     - sram-duty-1, the flow's power report by group (``make power``), and the sign-off command's power figure.
+   * - P5
+     - medium
+     - Padding delays early branches, so the mean insertion rises above release-1.0's 356.1 ps at SS and 210.3 ps at FF. A parent that clocks its registers one insertion delay after the pin loses the growth on every output and on input hold. The notes also leave the parent 1.38% of IR drop beside the block's 1.62%.
+     - The integration notes give the new insertion at each corner and its change from release-1.0. IR drop stays at most 1.62%, or the notes give the block's new share.
+     - The views' read-back and the integration notes (Clocks and resets, Power).
+   * - P6
+     - medium
+     - The SRAM's ``ce`` is now timed to the clock gate, whose clock pin arrives one gate delay before the macro's, and a gate placed away from its macro puts a long gated clock wire on the macro pin. Before the first reset edge the gate's enable is unknown, so the macro's clock is unknown in the four-state simulation.
+     - Each gate stands beside its macro's clock pin, with a clock buffer between them for the pin's 25 fF. The ``ce`` paths are read at placement and after the tree. ``ce`` is known from the first reset edge, for which the list-1 window SRAMs needed the step controller's row valid as a select.
+     - The ``ce`` endpoints at placement (76.3 to 427.8 ps of setup at SS, ideal clocks) and after the tree (10.8 to 311.6 ps, propagated) in cts-5. ``make sram-clock``, which checks that every SRAM's ``ce``, gate enable and macro clock are known after the reset edge and that no write comes on an unknown clock, with its self-test. The sign-off command's gate-level simulations.

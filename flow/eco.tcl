@@ -99,9 +99,13 @@ proc driver_of {inst_name pin_name} {
 }
 
 # setup: the repair's threshold swaps, with any cell that it resized put back, in up to three rounds
+# the detailed router's result varies between builds by about 5 ps of setup (release-1.0 against a
+# rebuild of the same commit), and the buffers of the second part cost a little more, so the swaps
+# aim at 25 ps to keep the signed-off setup at or above release-1.0's +17.0 ps
+set setup_target 25.0
 set swaps 0
-for {set round 1} {$round <= 3 && [worst_of max slow] < 0} {incr round} {
-  repair_timing -setup -setup_margin 10 -sequence "vt_swap" -skip_buffering -skip_gate_cloning \
+for {set round 1} {$round <= 3 && [worst_of max slow] < $setup_target} {incr round} {
+  repair_timing -setup -setup_margin $setup_target -sequence "vt_swap" -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_size_down -skip_last_gasp -max_utilization 72 -verbose
   set restored 0
   set swaps 0
@@ -241,6 +245,104 @@ incr swaps [mend_hold "func"]
 set_case_analysis 1 [get_ports scan_en]
 incr swaps [mend_hold "shift"]
 set_case_analysis 0 [get_ports scan_en]
+set hold_before_recovery [worst_of min]
+
+# threshold recovery
+# LVT data cells with 60 ps of setup slack or more go back to RVT, which leaks less. They are
+# taken in chunks of 1000 from the most slack down. After each chunk the cells of the worst path
+# and the loads of its nets get their LVT back until the setup target holds again, and a chunk
+# that still breaks it goes back whole. Clock tree cells, clock gates and flops keep their
+# flavour, since a swap there moves clock arrivals or setup times. Slower data cells only add
+# hold slack.
+set slacks {}
+foreach cell [sta::network_leaf_instances] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(TAP|FILL|DECAP|TIE|ICG|SDF|DFF)} $master]} continue
+  if {[flavour $inst R] eq ""} continue
+  set worst 1e9
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$worst < 1e9} {
+    lappend slacks [list $inst $worst]
+  }
+}
+set slacks [lsort -real -decreasing -index 1 $slacks]
+set recovery_floor [expr {min($setup_target, [worst_of max slow])}]
+puts [format "eco: %d LVT data cells may go back to RVT, setup %.1f ps" [llength $slacks] [worst_of max slow]]
+
+# cells of the worst path and the loads of its nets, which a swap also slows through their pins
+proc path_neighbours {} {
+  set cells [path_instances -path_delay max -scenes slow]
+  set found $cells
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend found [$load getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set recovered 0
+set returned 0
+set chunk 1000
+for {set first 0} {$first < [llength $slacks]} {incr first $chunk} {
+  set part [lrange $slacks $first [expr {$first + $chunk - 1}]]
+  if {[lindex $part 0 1] < 60.0} break
+  set swapped [dict create]
+  foreach entry $part {
+    lassign $entry inst slack
+    if {$slack < 60.0} break
+    swap $inst [flavour $inst R]
+    dict set swapped $inst 1
+  }
+  for {set tries 0} {$tries < 100 && [worst_of max slow] < $recovery_floor} {incr tries} {
+    set back 0
+    foreach inst [path_neighbours] {
+      if {[dict exists $swapped $inst] && [string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+        swap $inst [flavour $inst L]
+        incr back
+      }
+    }
+    incr returned $back
+    if {$back == 0} break
+  }
+  if {[worst_of max slow] < $recovery_floor} {
+    foreach inst [dict keys $swapped] {
+      if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+        swap $inst [flavour $inst L]
+        incr returned
+      }
+    }
+  }
+  foreach inst [dict keys $swapped] {
+    if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+      incr recovered
+    }
+  }
+}
+puts [format "eco: threshold recovery, %d LVT cells now RVT, %d put back, setup %.1f ps, hold %.1f ps" \
+  $recovered $returned [worst_of max slow] [worst_of min]]
+if {[worst_of min] < $hold_target && [worst_of min] < $hold_before_recovery} {
+  error "eco: threshold recovery took hold below its target"
+}
+incr swaps $recovered
 
 # no cell may have moved, grown or been added
 set changed 0

@@ -136,6 +136,35 @@ At SS on placement parasitics, in ps, as earliest to latest (mean). Release 1.0 
 
 The mean insertion rose by 52.7 ps. The builder inserted 23 delay buffers of its own to match its two trees, against 8 in release-1.0 (``CTS-0036``), since the SRAM gates at the west wall lengthen the gates' tree, and the balancing step adds its 23 on the early branches. The clock check at this stage now fails where the clk skew at SS exceeds 60 ps (``CLOCK_SKEW_LIMIT``), and its self-test shows it failing at a limit of 10 ps.
 
+SRAM enables
+------------
+
+The setup of each SRAM's ``ce`` now ends at its clock gate's enable, whose clock pin is clocked ahead of the macro's pin by the gate and the buffer. At SS, one corner in the session, read from ``4_place.odb`` with ideal clocks and from ``5_cts.odb`` with propagated clocks on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ce`` endpoint (gate enable)
+     - Placement, ideal clocks
+     - After the tree and repair
+   * - window store, list 0, bank 0, halves 0 and 1
+     - 88.3, 129.0 ps
+     - 27.2, 68.6 ps
+   * - window store, list 0, bank 1, halves 0 and 1
+     - 85.2, 156.1 ps
+     - 15.3, 61.6 ps
+   * - window store, list 1, bank 0, halves 0 and 1
+     - 76.3, 117.5 ps
+     - 10.8, 51.9 ps
+   * - window store, list 1, bank 1, halves 0 and 1
+     - 85.8, 87.2 ps
+     - 25.9, 27.5 ps
+   * - template SRAM
+     - 427.8 ps
+     - 311.6 ps
+
+Before repair at this stage the worst endpoint of the block was a window SRAM's gate enable, at -211.4 ps in the first build and -170.2 ps here, since a gate's setup time is 73 ps at SS and its clock comes early. The repair met every one. The worst, from ``u_window_ingest.gen_window.beat[0]``, runs through 14 cells to the enable of list 0, bank 0, half 0.
+
 Not done
 --------
 
