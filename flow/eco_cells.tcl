@@ -297,6 +297,12 @@ set_case_analysis 1 [get_ports scan_en]
 mend_hold shift
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_en itself, which the shift mode times to every SE pin; every other repair holds it at 0 or
+# 1, and in scan-en-1 sixteen SE pins beside its input buffer missed hold by up to 6.2 ps at SS
+unset_case_analysis [get_ports scan_en]
+mend_hold "scan enable"
+set_case_analysis 0 [get_ports scan_en]
+
 puts [format "eco cells: %d buffers added, %d pins over 90%% of the slew limit, %d over 90%% of the capacitance limit" \
   $added [llength [near_limit max_slew $limit_share]] [llength [near_limit max_capacitance $limit_share]]]
 report_corners "eco cells: buffered, estimated"

@@ -11,9 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan shift mode holds every flop on its scan input and every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -74,6 +71,13 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks h
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan_en is not held in this mode, so that its tree to every scan flop and clock gate is timed
+# and both of its values are timed at the shift period. Its budgets against clk and hclk each
+# reach the registers of both clocks, so one bound from the port, a change within the shift
+# period, takes the place of their setup checks and of the 941 ps crossing bound, which would
+# count the 4 ns budget as crossing time.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 
 # rst_n is asynchronous and enters only the two-flop reset synchronizer. Its wire is bounded to one
 # functional clk period so that an assertion reaches the first stage within a cycle, and it has no hold
