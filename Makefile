@@ -6,6 +6,7 @@ include model/model.mk
 -include tb/sram/sram.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/power.mk
 
 .PHONY: help ci signoff signoff-quick
 
@@ -18,7 +19,7 @@ signoff:
 	scripts/signoff_steps.sh
 
 help:
-	@echo "targets: cases model-test sim latency fourstate synth floorplan pdn scan place place-check cts route finish views final-check backend-checks signoff ci"
+	@echo "targets: cases model-test sim latency fourstate sram-duty sram-clock synth floorplan pdn scan place place-check cts route eco finish power views final-check backend-checks signoff ci"
 
 signoff-quick:
 	signoff run signoff/tmr.toml --only lock,design,bench

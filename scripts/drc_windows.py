@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Which of the die's DRC windows the sign-off command's drc runs covered.
+
+The drc item of the sign-off command runs the deck on a sample of the die's windows and writes
+each one as drc/windowN.gds in its output folder. This reads those clips from the folders of
+several runs (each with its own --seed), places each clip on the die's grid of windows, and
+prints the windows of each run, the new ones, the union and each run's markers.
+
+usage: drc_windows.py COLUMNS ROWS FOLDER...
+"""
+
+import glob
+import json
+import os
+import sys
+
+import klayout.db as db
+
+# the clip holds the shapes around its window, some of them whole, and the die outline (235/0),
+# which spans the whole die in every clip; the window is the grid cell of the median centre of
+# the clip's short shapes, which long stripes and cells at its edges do not move
+OUTLINE_LAYER = (235, 0)
+SHORT = 5.0
+
+
+def fail(message):
+    print(f"drc_windows: FAIL, {message}")
+    sys.exit(1)
+
+
+def window_of(path, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    outline = top.dbbox_per_layer(layout.layer(*OUTLINE_LAYER))
+    if outline.empty():
+        fail(f"{path} has no die outline")
+    xs = []
+    ys = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == OUTLINE_LAYER:
+            continue
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            if box.width() < SHORT and box.height() < SHORT:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
+    if not xs:
+        fail(f"{path} holds no short shape")
+    xs.sort()
+    ys.sort()
+    column = int((xs[len(xs) // 2] - outline.left) // (outline.width() / columns))
+    row = int((ys[len(ys) // 2] - outline.bottom) // (outline.height() / rows))
+    if not (0 <= column < columns and 0 <= row < rows):
+        fail(f"{path} lies outside the die")
+    return column, row
+
+
+def markers_of(folder):
+    report = os.path.join(folder, "report.json")
+    if not os.path.exists(report):
+        fail(f"{report} is missing")
+    with open(report) as handle:
+        checks = json.load(handle)["checks"]
+    if "drc" not in checks:
+        fail(f"{report} has no drc check")
+    drc = checks["drc"]
+    figures = drc.get("figures", {})
+    if "drc_violations" not in figures:
+        fail(f"{report} gives no drc_violations")
+    return drc["status"], figures["drc_violations"]["value"]
+
+
+def main():
+    if len(sys.argv) < 4:
+        fail("usage: drc_windows.py COLUMNS ROWS FOLDER...")
+    columns = int(sys.argv[1])
+    rows = int(sys.argv[2])
+    covered = set()
+    for folder in sys.argv[3:]:
+        clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+        if not clips:
+            fail(f"{folder} holds no drc/window*.gds")
+        windows = {window_of(path, columns, rows) for path in clips}
+        if len(windows) != len(clips):
+            fail(f"{folder}: {len(clips)} clips fall on {len(windows)} windows")
+        status, markers = markers_of(folder)
+        new = windows - covered
+        covered |= windows
+        print(f"drc_windows: {folder}: drc {status}, {markers} markers, {len(windows)} windows, "
+              f"{len(new)} new, {len(covered)} of {columns * rows} covered")
+    print(f"drc_windows: {len(covered)} of {columns * rows} windows covered "
+          f"({100.0 * len(covered) / (columns * rows):.1f}%)")
+
+
+if __name__ == "__main__":
+    main()
