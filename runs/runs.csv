@@ -32,3 +32,8 @@ views-2,2026-12-25,2fdf690,views,-,-,-,-,-,-,-
 signoff-3,2026-12-25,2fdf690,signoff,10.0,0.0,-0.157,0,0,15682.4,126316
 eco-4,2026-12-25,cb83234,eco,-33.2,-33.2,6.9,-,0,-,-
 release-1.0,2026-12-26,2ee3c4a,signoff,17.0,0.0,7.4,0,0,15683.3,126327
+sram-duty-1,2026-12-26,b801e13,rtl,-,-,-,-,-,-,-
+cts-5,2026-12-26,eca8038,cts,9.9,0.0,2.7,-,-,14910.0,117431
+correlation-2,2026-12-26,129ed5b,route,-64.8,-3063.3,-10.4,0,-,-,-
+scan-en-1,2026-12-26,129ed5b,signoff,301.8,0.0,-6.2,-,-,-,-
+power-flow-1,2026-12-26,129ed5b,power,-,-,-,-,-,-,-

@@ -62,6 +62,8 @@ signoff_lane=$!
     step latency-selftest make latency-selftest TB_THREADS=$simulation_threads
     step fourstate make fourstate
     step fourstate-selftest make fourstate-selftest
+    step sram-clock make sram-clock
+    step sram-clock-selftest make sram-clock-selftest
 } &
 simulation_lane=$!
 
@@ -82,8 +84,8 @@ wait $simulation_lane $check_lane $selftest_lane
 # verdict
 passed=0
 failed=0
-for name in model cases function latency latency-selftest fourstate fourstate-selftest place place-check \
-    place-check-selftest early; do
+for name in model cases function latency latency-selftest fourstate fourstate-selftest sram-clock \
+    sram-clock-selftest place place-check place-check-selftest early; do
     if grep -q "^passed" "build/ci/$name.result" 2>/dev/null; then
         passed=$((passed + 1))
     else

@@ -66,6 +66,10 @@ step latency make latency
 step latency-selftest make latency-selftest
 step fourstate make fourstate
 step fourstate-selftest make fourstate-selftest
+step sram-clock make sram-clock
+step sram-clock-selftest make sram-clock-selftest
+step power make power
+step power-selftest make power-selftest
 
 wait $command
 tally command $? $((SECONDS - start))
