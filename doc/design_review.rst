@@ -207,5 +207,5 @@ Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree,
    * - P6
      - medium
      - The SRAM's ``ce`` is now timed to the clock gate, whose clock pin arrives one gate delay before the macro's, and a gate placed away from its macro puts a long gated clock wire on the macro pin. Before the first reset edge the gate's enable is unknown, so the macro's clock is unknown in the four-state simulation.
-     - Each gate stands beside its macro's clock pin, with a clock buffer between them for the pin's 25 fF. The ``ce`` paths are read at placement and after the tree. ``ce`` is known from the first reset edge, for which the list-1 window SRAMs needed the step controller's row valid as a select.
+     - Each gate stands beside its macro's clock pin, with a clock buffer between them for the pin's 25 fF. The ``ce`` paths are read at placement and after the tree. ``ce`` is known from the first reset edge, for which the step controller's ``uni`` flag, which selects the list-1 window SRAMs' row valid, needed a reset.
      - The ``ce`` endpoints at placement (76.3 to 427.8 ps of setup at SS, ideal clocks) and after the tree (10.8 to 311.6 ps, propagated) in cts-5. ``make sram-clock``, which checks that every SRAM's ``ce``, gate enable and macro clock are known after the reset edge and that no write comes on an unknown clock, with its self-test. The sign-off command's gate-level simulations.

@@ -110,6 +110,6 @@ Changes after the freeze:
    * - Each SRAM wrapper (``sram_64x256``) has an integrated clock gate beside the macro's clock pin, enabled by the macro's ``ce``, with its scan enable tied low. The macro does nothing on an edge without ``ce``, so no result changes. In scan shift the gate follows ``ce`` as in function, since the SRAMs are in no chain.
      - release-1.0 measured 95.5 mW on the workload, of which 54.3 mW in the SRAMs, because the kit's SRAM power model charges its clock-pin energy on every edge whatever ``ce``. Each SRAM's ``ce`` is high in 5% (template) to 38% (window banks) of the workload's cycles, which gives an expected 17.2 mW less (runs/sram-duty-1.rst).
      - All bench runs, coverage and mutants (``signoff run --only lock,design,bench,coverage,mutants``), the step latency check, the four-state simulation, and the SRAM clock check (``make sram-clock``). Equivalence and the gate-level simulations run in the release run.
-   * - The row-valid of each engine group in the step controller (``address_valid``) is selected by a two-way select in place of a bit index.
-     - Design review P6 asks that each SRAM's ``ce`` be known from the first reset edge. The index ``source`` comes from ``uni``, which has no reset and is loaded when the first CU starts, so in the four-state simulation the list-1 window SRAMs' ``ce`` and gated clock stayed unknown until then, although both selected bits are 0 after reset. The select gives the same logic and a known valid.
-     - ``make sram-clock``, which failed on the index and passes with the select, and the checks of the row above.
+   * - The step controller's ``uni`` flag, which is loaded when a CU starts, is reset to 0.
+     - Design review P6 asks that each SRAM's ``ce`` be known from the first reset edge. ``uni`` selects the row valid of each engine group, which gates the list's SRAM enables, and had no reset, so in the four-state simulation the list-1 window SRAMs' ``ce`` and gated clock stayed unknown until the first CU started, although both bits that it selects are 0 after reset. A select in place of the bit index passed too, but changed lines that the step-latency check's self-test patches.
+     - ``make sram-clock``, which failed without the reset and passes with it, the step-latency check and its self-test, and the checks of the row above.

@@ -305,13 +305,20 @@ module step_controller #(
       size <= start_size;
       mask <= start_mask;
       bi <= start_mask == 2'b11;
-      uni <= start_mask[0] ^ start_mask[1];
       ic <= start_ic;
       bank <= start_bank;
       tpl_slot <= start_tpl_slot;
       distance <= dist_table;
       early_enable <= et_enable;
     end
+
+  // uni selects each group's row valid, which gates the list's SRAM enables and so the SRAM
+  // clock gates, so it is reset to keep them known before the first cu
+  always @(posedge clk)
+    if (reset)
+      uni <= 1'b0;
+    else if (start_fire)
+      uni <= start_mask[0] ^ start_mask[1];
 
   // the next cu is taken once every list of this one is done and its template is loaded
   always @(posedge clk) begin
@@ -1075,9 +1082,7 @@ module step_controller #(
       wire       source = (g == 1) & !uni;
       wire       owner = (g == 1) & bi;
 
-      // a select, not an index, so that the valid is known from reset while uni is not yet loaded:
-      // it gates the list's SRAM enables and with them the SRAM clock gates
-      wire       address_valid = source ? machine_slot_valid[1] : machine_slot_valid[0];
+      wire       address_valid = machine_slot_valid[source];
       wire       address_first = machine_slot_first[source];
       wire       address_last = machine_slot_last[source];
       wire       address_distance = machine_slot_distance[source];
