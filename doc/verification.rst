@@ -188,6 +188,13 @@ Four-state check
 
 ``tb/fourstate/fourstate_tb.v`` runs in Icarus with the cell and SRAM models. Both resets are applied at their minimum length to a design that starts unknown, with every data input left unknown and every valid and select at 0. For 400 ``clk`` cycles after the reset, no control output (``win_tready``, ``tpl_tready``, ``cmd_ready``, ``res_valid``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_out``) may be unknown. ``make fourstate-selftest`` removes one reset from a copy of the RTL with ``tb/fourstate/noreset.patch`` and passes only if the check then fails.
 
+SRAM checks
+-----------
+
+``make sram-clock`` runs ``tb/sram/sram_clock_tb.v`` in Icarus on the RTL with the same start as the four-state check, both resets at their minimum length, data inputs unknown, and after 200 idle cycles a few windows and templates with unknown samples, so that every SRAM is written. The reset edge is the first rising ``clk`` edge at which the core's synchronized reset is 1. After that edge each SRAM's ``ce``, its clock gate's enable and the macro's clock pin must be known at every ``clk`` edge, and at no rising or unknown edge of the macro's clock may its write condition (``ce`` and ``we``) be 1 or unknown while the clock is unknown. Every register is unknown at the edges up to the reset edge, so the check counts and prints those edges and does not fail on them. It also fails when it monitors another number of SRAMs than the design holds, or when an SRAM sees no write. ``make sram-clock-selftest`` removes the template reader's reset from a copy of the RTL with ``tb/sram/unreset_ce.patch`` and passes only if the check then fails on the template SRAM.
+
+``make sram-duty`` runs the workload beside a counter of each SRAM's ``ce`` and ``we`` cycles and of the edges at each macro's clock pin (``tb/sram/sram_duty_tb.v``), and ``tb/sram/sram_power.py`` gives the SRAM power that the duty implies on the kit's SRAM model (sram-duty-1). The workload run must pass as usual.
+
 Checks of the final layout
 --------------------------
 
@@ -195,7 +202,7 @@ These run on the routed database and its netlist, from ``make signoff`` or one b
 
 ``scripts/scan_shift/run.sh`` shifts a pseudo-random pattern through every scan chain of a gate-level netlist in Icarus, with the cell functions read from the kit's Liberty, ``scan_en`` at 1 and both clocks at the shift period of 10 ns. Every flop and scan input starts unknown, so each chain's length is the cycle in which its output first becomes known. The run lasts twice the longest chain plus 64 cycles, so that every chain is filled and emptied, and every output bit is compared with the bit sent, inverted when the chain holds an odd number of flops, since an SDFH flop has only QN. It fails on any wrong bit, on a chain with no flops or one that never shows a known bit, and when the chains together hold another number of flops than the netlist has. It does not judge the specification's limit of 1,500 flops a chain, which the floorplan check holds. ``make scan-shift-selftest`` (``scripts/scan_shift/selftest.sh``) runs it on a missing netlist, a cut netlist, a missing kit, and on copies written by ``scripts/scan_shift/break_chain.py`` with one chain tied low halfway, one continued from the middle of another, one flop left out, and a scan output driven straight from its input.
 
-``scripts/check_clocks.tcl`` extracts the parasitics once and then, in one session for each mode and corner, measures for each clock the insertion delay and its spread over the register clock pins, the timer's skew, and the slew at every pin of the tree. It fails on a register that its clock reaches outside the tree, on a tree net without parasitics, on a line of a report that it cannot read, and, where the mode's SDC sets ``set_max_transition -clock_path``, on any tree pin above it.
+``scripts/check_clocks.tcl`` extracts the parasitics once and then, in one session for each mode and corner, measures for each clock the insertion delay and its spread over the register clock pins, the timer's skew, and the slew at every pin of the tree. It fails on a register that its clock reaches outside the tree, on a tree net without parasitics, on a line of a report that it cannot read, on a register or SRAM clock pin whose slew is above 60 ps, on a ``clk`` skew above 60 ps over every register and SRAM clock pin at SS, and, where the mode's SDC sets ``set_max_transition -clock_path``, on any tree pin above it. The clock-tree stage runs it on placement parasitics before anything is routed.
 
 ``scripts/check_engine_loops.tcl`` times the three loops of each of the eight engines at the slow corner in ``func``, with the mode's OCV derating and clock uncertainty and with parasitics extracted from the routed layout. The loops are set by their registers:
 
@@ -221,9 +228,13 @@ Exceptions are checked in both modes, with the shift constraints read in a secon
 
 ``scripts/check_slvt.tcl`` counts the SLVT share of the cells and fails above 32%.
 
-``make backend-checks-selftest`` (``scripts/check_selftest.sh``) runs the last three on a missing database, on SDC copies with a clock-path slew limit of 10 ps, with a multicycle path on an accumulator, a case value on an engine's clock-gate enable, a false path from a stop flag in the shift mode and a 400 ps clock, with nine engines expected, and with SLVT limits of 0 and of text. The exception and engine cases of the loop check use the placement estimate of the parasitics, since their faults do not depend on the wires.
+``make backend-checks-selftest`` (``scripts/check_selftest.sh``) runs the last three on a missing database, on a skew limit of 10 ps and on one given as text, on SDC copies with a clock-path slew limit of 10 ps, with a multicycle path on an accumulator, a case value on an engine's clock-gate enable, a false path from a stop flag in the shift mode and a 400 ps clock, with nine engines expected, and with SLVT limits of 0 and of text. The exception and engine cases of the loop check use the placement estimate of the parasitics, since their faults do not depend on the wires.
 
 The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs again on the routed database as ``make final-check``.
+
+``make power`` (``flow/power.tcl``, ``scripts/power/activity.sh``) simulates the final netlist on the workload run in Verilator, with the cell functions from the kit's typical Liberty, writes the activity of every pin as SAIF, and reads the power of the routed database at TT with its extracted parasitics. It gives the power by group (SRAMs, clock network, registers, combinational logic, leakage), and again with the specification's fixed figure for each SRAM added, on which the sign-off command's power figure rests. It fails when more than 1% of the pins have no simulated activity, when the simulated clock period differs from the SDC's, when a loaded net has no parasitics, or when the groups do not add up to the timer's total. ``make power-selftest`` runs it on six bad inputs (power-flow-1).
+
+``scripts/drc_windows.py`` reads the window clips of one or more runs of the sign-off command's drc check, each with its own ``--seed``, places each clip on the die's grid of 23 x 24 windows, and prints each run's markers, its windows, the new ones and the share of the die covered.
 
 Mutant survivors
 ----------------
@@ -270,3 +281,9 @@ Make targets
      - the four-state check
    * - ``fourstate-selftest``
      - the four-state check with one reset removed, which must fail
+   * - ``sram-clock``, ``sram-clock-selftest``
+     - the SRAM clock check, and the same on a copy without the template reader's reset, which must fail
+   * - ``sram-duty``
+     - each SRAM's ``ce`` duty on the workload and the SRAM power that it implies
+   * - ``power``, ``power-selftest``
+     - power of the final layout on the workload by group, and the step on six bad inputs
