@@ -215,13 +215,15 @@ Clocks
      - 483 flip-flops
      - none
 
-``flow/cts.tcl`` builds both trees on the placed design with the clock wires estimated on M5 (19 ohm/um in place of the platform's 51 ohm/um for clock wires), the layer that the trunks use. The SRAM clock pins are taken off the clock net first, because the tree builder would give them a macro tree of their own, clocked well ahead of the registers. The branch buffers are placed without regard to the SRAMs and legalized afterwards, so that those over the wall stay in the channel. Once the register tree stands, each SRAM gets a leaf buffer beside its clock pin, outside the macro's halo, fed from the net above the nearest leaf buffer of ungated registers.
+``flow/cts.tcl`` builds both trees on the placed design with the clock wires estimated on M5 (19 ohm/um in place of the platform's 51 ohm/um for clock wires), the layer that the trunks use. Each SRAM has its own clock gate (``sram_64x256``), enabled by the macro's ``ce``. Before the tree is built, each SRAM gate is placed outside the macro's halo level with the macro's clock pin, with a BUFx12 clock buffer between gate and pin. The pin loads 25 fF, on which the gate alone had a slew of 291 ps at SS. The gates are ordinary sinks of the ``clk`` tree. The tree builder puts every clock gate, the SRAM gates included, on a tree of its own and the registers on another, and adds delay buffers at the root of the shorter one. The branch buffers are placed without regard to the SRAMs and legalized afterwards, so that those over the wall stay in the channel.
 
-The register clock pins of a leaf that lie further than 30 um from its buffer are then moved to a new leaf buffer at their centre, and a leaf whose pins spread over more than 30 um is split in two along its longer side, until every clock pin is within 30 um of its buffer. The SRAM leaf buffers stand beside their pins. Two leaves of the window ingest spread over 70 and 78 um had clock pins at 70 ps at SS on extracted parasitics in route-3, and in the first tree of place-11 (cts-3a) one engine register hung 63 um from a branch buffer at 76.4 ps. cts-3 added two leaf buffers this way.
+The register clock pins of a leaf that lie further than 30 um from its buffer are then moved to a new leaf buffer at their centre, and a leaf whose pins spread over more than 30 um is split in two along its longer side, until every clock pin is within 30 um of its buffer. Two leaves of the window ingest spread over 70 and 78 um had clock pins at 70 ps at SS on extracted parasitics in route-3.
 
-The tree is built to at most 60 ps at every clock pin at SS. The specification's limit of 60 ps applies at the typical corner, where slews are lower, so a tree that meets 60 ps at SS stays under the limit at TT. The make rule of the clock stage runs ``scripts/check_clocks.tcl`` on the new tree in both modes at SS, TT and FF, and stops before routing on any clock pin over 60 ps. After the tree, setup and hold are repaired at SS and FF together with margins of 10 ps, and hold again with ``scan_en`` at 1 for the shift paths.
+The builder balances its two trees on average only, and the first tree with the SRAM gates spread the ``clk`` pins over 84 ps at SS. A balancing step follows, judged on the arrival of every ``clk`` clock pin at SS on placement parasitics. The leaves that drive the pins within 6 ps of the latest become SLVT. Then every subtree whose pins all arrive more than 40 ps before the latest pin gets delay buffers at its root, the fewest BUFx12 (about 18 ps) and BUFx4 (about 29 ps) that lift its earliest pin into the window while its latest pin stays under the latest of the block. A subtree that cannot take one is searched below its root, and each of four rounds is measured again. In cts-5 the step made 3 leaves SLVT and added 23 buffers, and the ``clk`` pins span 453.8 to 493.6 ps at SS (39.8 ps), against 363.9 to 464.3 ps (100.4 ps) in release-1.0's tree at the same stage.
 
-.. list-table:: cts-3 on place-11, functional mode, placement parasitics (ps)
+The clock-pin slew is held to at most 60 ps at every clock pin at SS. The specification's limit of 60 ps applies at the typical corner, where slews are lower, so a tree that meets 60 ps at SS stays under the limit at TT. The make rule of the clock stage runs ``scripts/check_clocks.tcl`` on the new tree in both modes at SS, TT and FF, and stops before routing on any clock pin over 60 ps or on a ``clk`` skew over 60 ps at SS. After the tree, setup and hold are repaired at SS and FF together with margins of 10 ps, and hold again with ``scan_en`` at 1 for the shift paths.
+
+.. list-table:: cts-5, functional mode, placement parasitics (ps)
    :header-rows: 1
 
    * - Figure
@@ -229,40 +231,30 @@ The tree is built to at most 60 ps at every clock pin at SS. The specification's
      - TT
      - FF
    * - worst clock-pin slew, ``clk``
-     - 40.4
-     - 32.6
-     - 29.3
+     - 33.1
+     - 25.3
+     - 21.7
    * - ``clk`` insertion, every clock pin
-     - 363.9 to 464.3
-     - 264.0 to 342.9
-     - 207.5 to 274.6
+     - 453.8 to 493.6
+     - 334.6 to 371.7
+     - 266.7 to 302.3
    * - ``clk`` insertion, the nine SRAM clock pins
-     - 431.3 to 464.3
-     - 315.9 to 342.9
-     - 250.5 to 274.6
+     - 464.8 to 493.2
+     - 349.1 to 365.3
+     - 280.8 to 295.1
    * - ``clk`` skew
-     - 100.4
-     - 79.0
-     - 67.1
-   * - worst clock-pin slew, ``hclk``
-     - 19.5
-     - 13.6
-     - 10.8
-   * - ``hclk`` insertion
-     - 261.8 to 268.8
-     - 196.3 to 201.4
-     - 159.7 to 164.1
+     - 39.8
+     - 37.1
+     - 35.6
 
-At SS the registers of ``clk`` span 363.9 to 442.0 ps, and the SRAM clock pins come last, 9 to 42 ps after the mean register arrival of 422.4 ps, and 24 ps after it on average. The late SRAM clock adds to the setup of the paths into the SRAMs and to the hold of the read-data registers. It is taken from the hold of the SRAM inputs, whose hold time is 50 ps and which the repair after the tree mends with hold buffers at the fast corner, and from the setup of the SRAM read data into the read-data registers. The skew of ``clk`` is not brought within 60 ps, and every repair times each path with the clock arrivals as built. After repair cts-3 reads 10.0 ps of setup at SS and 16.8 ps (SS) and 9.5 ps (FF) of hold. The worst slew inside the tree, 121.0 ps at SS, is at the first buffer, about 78 um north of the ``clk`` pin, on the wire that the SDC's driving cell drives. The SDC sets no clock-path slew limit, so the check reports that pin and holds only the clock pins.
-
-These figures rest on placement parasitics. On the routed layout with extracted parasitics (signoff-3), the worst ``clk`` clock-pin slew is 56.1 ps at SS, 50.5 ps at TT and 49.0 ps at FF. At SS the insertion runs from 319.7 to 420.9 ps over every clock pin (101.2 ps), and the SRAM clock pins still come latest (390.1 to 420.9 ps). The sign-off command, which counts only the registers that exchange data, gives 89.7 ps of skew.
+The mean insertion at SS rose from 422.4 ps (release-1.0) to 475.1 ps. The builder inserted 23 delay buffers to match its two trees, against 8 in release-1.0, since the SRAM gates at the west wall lengthen the gates' tree. cts-5 gives the insertion of each group before and after. A parent that was balanced to release-1.0 must take the change (Integration notes, Clocks and resets).
 
 Routing
 -------
 
 Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells' pins and rails only. The flow sets these in ``flow/setup.tcl``, and the check reads them back from the database. Global routing derates every layer from M2 to M7 by 0.1 in place of the platform's 0.25, which left 209 overflows at the pin walls of the window SRAMs (route_global).
 
-The routing stage repairs on global-route parasitics before the detailed route. The estimate is scaled to agree with extraction, with the platform's resistance of M2 to M7 raised by 15% and its capacitance by 5%. On the 100 worst endpoints of route-3, this moved the estimate's mean slack from 24.0 ps above extraction to 7.8 ps below it (correlation-1). The factors did not carry over to the next layout, on which the estimate read 24.6 ps above extraction on average (route-6). The repair keeps margins for what is left:
+The routing stage repairs on global-route parasitics before the detailed route. Extraction of release-1.0 gave the long wires in the channel and the aligners' buses 20% to 60% more capacitance per micron than the platform's table, since they run beside each other over their whole length, while their resistance agreed (correlation-2). The estimate therefore keeps the platform's resistance and raises the capacitance of M3 to M7 by 1.30, 1.20, 1.35, 1.30 and 1.55. On release-1.0's 100 worst extracted endpoints this put the estimate of the stage's own route between 20.5 ps below and 10.7 ps above extraction (10% to 90%), with a mean of 4.8 ps below. The release-1.0 factors (resistance 1.15, capacitance 1.05 on every layer) left it 64.0 ps above on average. After each repair the design is routed globally again from the start and judged on that route, twice at most, and where that route still misses the margins the repair runs once more on it. The detailed router follows the route that the stage ends with, and the stage stops before the detailed route when that route misses timing. The repair keeps margins for what is left:
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +264,7 @@ The routing stage repairs on global-route parasitics before the detailed route. 
      - Reason
    * - setup
      - 25 ps
-     - The scaled estimate still spreads about 25 ps either side of extraction path by path (correlation-1, -32.7 to +24.6 ps from 10% to 90%).
+     - The estimate with the layer factors still spreads about 15 ps either side of extraction path by path (correlation-2, -20.5 to +10.7 ps from 10% to 90%), and more on a full global route.
    * - hold
      - 15 ps
      - route-2 lost 5.4 ps of hold at FF from global route to extraction (eco-1), and the block keeps 6 ps for the chip's flat timing (Integration notes, Hold margin). A margin of 25 ps asked for a hold buffer on 11,454 endpoints, nearly every scan input, in route-4, which was stopped there.
@@ -280,4 +272,4 @@ The routing stage repairs on global-route parasitics before the detailed route. 
      - 20%
      - Data slews went over the limit on 325 pins in signoff-1.
 
-route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF. It makes threshold swaps first, and then puts a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, eco-4).
+route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF. It makes threshold swaps first, and then puts a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, eco-4). Its threshold swaps for setup aim at +25 ps at SS, which keeps the signed-off setup at or above release-1.0's +17.0 ps with room for the 5 ps by which the detailed router varies between builds. After the hold swaps, LVT data cells with 60 ps of setup slack or more go back to RVT, in chunks of 1,000 cells, while the setup target and the hold target hold. On release-1.0's routed database this made 4,000 of 18,566 LVT data cells RVT. Threshold recovery is done only there, on extracted parasitics, where a swap keeps every wire.
