@@ -181,7 +181,7 @@ Every input is timed as driven by ``BUFx2_ASAP7_75t_R`` and every output into 10
    * - ``scan_en``
      - ``clk`` and ``hclk``
      - held at 0
-     - held at 1
+     - 4 ns (40% of the period) against each clock, and the change must reach every SE pin within 10 ns of the clock edge (``set_max_delay -ignore_clock_latency 10000`` from the port)
    * - ``rst_n``
      - ``clk``
      - maximum delay 941 ps, no hold check
@@ -287,7 +287,7 @@ A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at mo
      - ``tmr_shift.sdc``
      - free, with setup and hold arcs on ``clk`` and ``hclk``
 
-``scan_en`` reaches every scan flop and clock gate, and its path is long. The shift views give it 2,751.7 ps of setup to ``clk`` at SS and 2,128.8 ps at FF (views-2), so it must settle that long before the next ``clk`` edge. Within the 10 ns test clock, its 4 ns budget and the 28 ps uncertainty this leaves 3,220 ps at SS.
+``scan_en`` reaches every scan flop and clock gate, and its path is long. The shift SDC leaves it free and times its change to the SE pin of each of the 12,180 scan flops and 13 clock gates. Its budgets of 4 ns against ``clk`` and against ``hclk`` would each reach the registers of the other clock, where the 941 ps bound on the crossings would apply, so one bound of 10 ns from the port takes the place of both budgets' setup checks. Hold keeps the normal check against each budget's own clock. On release-1.0's layout (scan-en-1) the worst SE pin had 2,386.1 ps of setup at SS, and 16 SE pins beside the input buffer missed hold by up to 6.2 ps at SS, since every repair of that build held ``scan_en`` constant. The routing stage and the ECO stage now repair hold with ``scan_en`` free as well. The shift views give ``scan_en`` 2,751.7 ps of setup to ``clk`` at SS and 2,128.8 ps at FF (views-2), so it must settle that long before the next ``clk`` edge.
 
 What was not checked
 --------------------
@@ -320,7 +320,7 @@ The sign-off command prints a note wherever a check left something out or rests 
 
 Further items that no check covered:
 
-- ``scan_en`` is held constant in both sign-off SDCs, so its path is in no sign-off check. The shift views carry its arcs, but no budget for it was signed off.
+- The functional SDC holds ``scan_en`` at 0. Its path is signed off in the shift mode only, and release-1.0's layout did not pass with it (Scan).
 - The views carry the block's own derates. A parent that derates the block's arcs again counts them twice, so the ``tmr`` cell must be left out of the parent's cell derates.
 - The model writer gives one delay table for each output arc, so the output hold margins come from late delays and are optimistic by the early-to-late spread, which was not measured.
 - The LEF was read by OpenROAD and by the project's parser only. No parent has been placed or routed with it, and no flat timing of a parent with the block has been run.
