@@ -4,36 +4,40 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of the release run (release-1.0, commit 2ee3c4a): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
+The picture shows the routed block of release 1.0 (release-1.0, commit 2ee3c4a): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: signed off.** The release run (release-1.0) built the block from an empty `build/` on a fresh clone of commit 2ee3c4a and ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing and `signoff/pending` empty. The RTL was frozen at a6fa834 and changed once since, with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the run left out, from the sign-off command's own notes. Among them, the DRC deck ran on 111 of the die's 552 windows, LVS traced the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes, equivalence was compared with `scan_en` at 0 only and 85 of 40,203 compare points rest on 20,000 random cycles rather than a proof, and the power activity comes from a simulation without cell delays, so glitch power is left out. The clock skew over all `clk` pins is 100.8 ps at SS, above the 60 ps first aimed at, for the reasons given in doc/floorplan.rst.
+**Status: release 1.0 signed off; release 1.1 in progress.** Release 1.0 is the release run release-1.0, `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing. It is rebuilt by checking out 2ee3c4a and running `make signoff`. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. Its RTL, checks and flow have landed, but no release run of it has been made, so release 1.1 is not signed off, and the figures of its column below come from the runs that each names.
+
+The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them, the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.0); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only, and 85 of 40,203 compare points of release-1.0 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
 ## Targets and results
 
-Figures from the release run release-1.0 (runs/release-1.0.rst): `make signoff` at commit 2ee3c4a on a fresh clone with an empty `build/`, which built every stage from synthesis to GDS and the hand-off views and ran the sign-off command and the project's checks. Later commits change documents and run records only. A row that names another run takes its figure from there.
+The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.rst, commit 2ee3c4a) unless a row names another run. The release 1.1 column gives the runs made so far on release 1.1, each with its commit; a row without one is not yet measured on release 1.1.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +17.0 ps (func, SS), +150.9 (TT), +206.0 (FF); +301.8 ps (shift, SS) | release-1.0 |
-| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes | release-1.0 |
-| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode | release-1.0 steps |
-| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF), built to 60 at SS | release-1.0 |
-| data slew and load | Liberty's limits | no pin over its limit at any corner in either mode | release-1.0 |
-| clock tree, clk | built to the plan | insertion 320.2 to 421.0 ps at SS over every clock pin (100.8 ps), 94.8 ps of skew by the sign-off command; SRAM clock pins latest | release-1.0 |
-| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 | release-1.0 (bench) |
-| step latency | ≤ 10 cycles | 10 on every step of every run | release-1.0 steps |
-| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | release-1.0 |
-| utilization | 54% at the start | 53.7% at the floorplan, 59.0% routed (fill left out) | place-11, release-1.0 |
-| SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) | release-1.0 steps |
-| cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | release-1.0 |
-| routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | release-1.0 |
-| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | release-1.0 |
-| power on the workload | reported | 95.5 mW, of which SRAMs 54.3 mW (estimate) | release-1.0 |
-| static IR drop | ≤ 3% | 1.62% (11.3 mV), 55 source points a rail on M9 | release-1.0 |
-| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit | release-1.0 steps |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | release-1.0 |
-| coverage | 90% of lines and branches | 99.85%, 99.68% | release-1.0 |
-| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps | ci-1 |
+| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +17.0 ps (func, SS), +150.9 (TT), +206.0 (FF); +301.8 ps (shift, SS). A second `make signoff` of commit 129ed5b, on another machine of the same kind, read +12.1 ps at SS: the detailed router varies between builds, so a rebuild's setup varies by about 5 ps | not yet measured |
+| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | not yet measured |
+| `scan_en` in shift mode | 40% input budget, hold at every corner | not timed; on its layout with `scan_en` timed, setup +2,386.1 ps and hold -6.2 ps at SS on 16 SE pins (scan-en-1) | not yet measured |
+| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode (release-1.0 steps) | not yet measured |
+| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF) | 25.3 ps (33.1 at SS) on placement parasitics (cts-5, eca8038) |
+| data slew and load | Liberty's limits | no pin over its limit at any corner in either mode | not yet measured |
+| `clk` skew over every clock pin at SS, extracted | ≤ 60 ps (release 1.1) | 100.8 ps (320.2 to 421.0), 94.8 ps by the sign-off command | 39.8 ps (453.8 to 493.6) on placement parasitics (cts-5, eca8038); release-1.0 read 100.4 there |
+| setup at SS, func, detailed route before the ECO, against the routing stage's full global route | within 25 ps (release 1.1) | -64.8 against +11.4 ps on the incremental route (route-6) | not yet measured |
+| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 (bench) | 288 (bench, 5cabc3c) |
+| step latency | ≤ 10 cycles | 10 on every step of every run (release-1.0 steps) | 10 (make latency, 5cabc3c) |
+| outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | unchanged |
+| utilization | 54% at the start | 53.7% at the floorplan (place-11), 59.0% routed (fill left out) | not yet measured |
+| SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) (release-1.0 steps) | 0.6% at the clock tree (cts-5, eca8038) |
+| cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | 117,431 after the clock tree (cts-5, eca8038) |
+| routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | not yet measured |
+| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | not yet measured |
+| power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | expected 78.3 mW from the SRAMs' `ce` duty (sram-duty-1, estimate) |
+| static IR drop | ≤ 3%, ≤ 1.62% in release 1.1 or a new share in the notes | 1.62% (11.3 mV), 55 source points a rail on M9 | not yet measured |
+| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | not yet measured |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (sign-off command, 5cabc3c) |
+| coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (sign-off command, 5cabc3c) |
+| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 592 s on a fresh clone with an empty HOME, 13 of 13 steps (5cabc3c) |
 
 ## Building and testing
 
@@ -49,7 +53,7 @@ The whole sign-off is
 
     make signoff
 
-It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency and the four-state simulation, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. From an empty `build/` it took 4 h 10 min in release-1.0 on 8 threads: 3 h for the layout, most of it in the two detailed routes (about 43 GB of memory), and about an hour for the sign-off command beside the project's checks.
+It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check and the flow's power report, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. From an empty `build/` it took 4 h 10 min in release-1.0 on 8 threads: 3 h for the layout, most of it in the two detailed routes (about 43 GB of memory), and about an hour for the sign-off command beside the project's checks.
 
 Other targets:
 
@@ -58,6 +62,8 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make sim` | builds the bench with Verilator and runs every run |
 | `make latency`, `make fourstate` | the step-latency check and the four-state Icarus simulation |
+| `make sram-clock`, `make sram-duty` | the four-state check of every SRAM's enable and gated clock from reset, and each SRAM's `ce` duty on the workload with the SRAM power that it implies |
+| `make power` | power of the final layout on the workload by group, from a gate-level simulation of the final netlist |
 | `make synth floorplan pdn scan place` | the front-end stages, each saving its database |
 | `make cts route eco finish` | clock tree, routing, the ECO stage (threshold swaps, then buffers for hold, slew and load with the changed nets routed again), fill, GDS and the final netlist |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with per-layer obstructions that leave the keep-out free, Liberty for the functional and the shift mode at SS and at FF (each from a session with only its corner loaded), netlist, SPEF and a boundary SDC for each mode |
