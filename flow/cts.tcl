@@ -207,11 +207,11 @@ proc report_corners {label} {
 # the builder clocks the clock gates from a tree of their own and balances it against the
 # register tree on average only, which left the clk pins spread over 84 ps at the slow corner.
 # Leaves that drive the latest pins become SLVT first. Then every subtree whose pins all arrive
-# more than the window below the latest pin gets delay buffers at its root, a mix of BUFx12 and
-# BUFx4 (about 18 and 29 ps) that keeps its latest pin under the latest of the block, judged
-# again after each round.
+# more than the window below the latest pin gets delay buffers at its root, and so does every
+# such clock pin that hangs on a branch net, the fewest BUFx12 and BUFx4 that keep its latest
+# pin under the latest of the block, with their delays measured again after each round.
 set balance_window 40.0
-set balance_delays {BUFx12_ASAP7_75t_L 18.0 BUFx4_ASAP7_75t_L 29.0}
+set balance_delays {BUFx12_ASAP7_75t_L 28.0 BUFx4_ASAP7_75t_L 30.0}
 set balance_count 0
 
 proc clock_arrivals {} {
@@ -289,14 +289,23 @@ proc delay_chain {wanted room} {
 }
 
 proc balance_net {net floor ceiling} {
-  global ranges balance_count
+  global ranges arrivals balance_count
   foreach iterm [$net getITerms] {
-    if {![dict exists $ranges $iterm]} continue
-    lassign [dict get $ranges $iterm] low high
+    if {[dict exists $arrivals $iterm]} {
+      # a clock pin hung on a branch net beside other branches
+      set low [dict get $arrivals $iterm]
+      set high $low
+    } elseif {[dict exists $ranges $iterm]} {
+      lassign [dict get $ranges $iterm] low high
+    } else {
+      continue
+    }
     if {$low >= $floor} continue
     set chain [delay_chain [expr {$floor - $low + 5.0}] [expr {$ceiling - $high}]]
     if {[llength $chain] == 0} {
-      balance_net [tree_output [$iterm getInst]] $floor $ceiling
+      if {[dict exists $ranges $iterm]} {
+        balance_net [tree_output [$iterm getInst]] $floor $ceiling
+      }
       continue
     }
     puts [format "cts: delay buffers %s before %s, clock pins at %.1f to %.1f ps" [join $chain {, }] \
@@ -338,14 +347,41 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 puts "cts: $fast_leaves leaves of the latest clock pins made SLVT"
 
+# delay of each buffer type as inserted, from the arrivals at its input and output
+proc calibrate {} {
+  global balance_delays block
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_balance_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    set input [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A"] arrival_max_rise]
+    set output [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == Y"] arrival_max_rise]
+    dict lappend sums $master [expr {$output - $input}]
+  }
+  set table {}
+  foreach {master delay} $balance_delays {
+    if {[dict exists $sums $master]} {
+      set values [dict get $sums $master]
+      set delay [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    lappend table $master $delay
+  }
+  set balance_delays $table
+}
+
 # early subtrees
-for {set round 1} {$round <= 4} {incr round} {
+# the ceiling is the latest pin before the first buffer; a subtree keeps 3 ps below it, since a
+# buffer also loads its parent net and so delays the subtree's siblings a little
+for {set round 1} {$round <= 6} {incr round} {
   lassign [measure_tree] earliest latest
-  puts [format "cts: balance round %d, clk pins %.1f to %.1f ps at the slow corner, %d buffers so far" \
-    $round $earliest $latest $balance_count]
+  if {$round == 1} {
+    set ceiling $latest
+  }
+  puts [format "cts: balance round %d, clk pins %.1f to %.1f ps at the slow corner, %d buffers so far, delays %s" \
+    $round $earliest $latest $balance_count $balance_delays]
   if {$latest - $earliest <= $balance_window} break
   set before $balance_count
-  balance_net $clock_root [expr {$latest - $balance_window}] $latest
+  balance_net $clock_root [expr {$ceiling - $balance_window}] [expr {$ceiling - 3.0}]
   if {$balance_count == $before} break
   foreach net [$block getNets] {
     if {[string match clknet_balance_* [$net getName]]} {
@@ -354,6 +390,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+  calibrate
 }
 lassign [measure_tree] earliest latest
 puts [format "cts: balanced with %d buffers, clk pins %.1f to %.1f ps (%.1f ps) at the slow corner" \

@@ -136,6 +136,18 @@ At SS on placement parasitics, in ps, as earliest to latest (mean). Release 1.0 
 
 The mean insertion rose by 52.7 ps. The builder inserted 23 delay buffers of its own to match its two trees, against 8 in release-1.0 (``CTS-0036``), since the SRAM gates at the west wall lengthen the gates' tree, and the balancing step adds its 23 on the early branches. The clock check at this stage now fails where the clk skew at SS exceeds 60 ps (``CLOCK_SKEW_LIMIT``), and its self-test shows it failing at a limit of 10 ps.
 
+Second build
+------------
+
+The same stage on the RTL of commit 5cabc3c (``uni`` reset), built from synthesis in a folder of its own at 4 threads, showed two faults of the step. The BUFx12 delay buffers take 28 to 30 ps at SS, not 18, and the step took the latest pin of each round as its ceiling, so the first round overshot and the latest pin rose from 493.6 to 513.2 ps over four rounds (55.9 ps in the end). And the earliest pin, ``gen_engine[5].u_cost_engine.mean_ready``, hangs straight on a branch buffer beside leaf buffers, where no subtree root could lift it. The step now measures each buffer type's delay after every round, keeps the ceiling of the first round with 3 ps to spare, and gives a clock pin on a branch net delay buffers of its own::
+
+    cts: balance round 1, clk pins 410.0 to 493.6 ps at the slow corner, 0 buffers so far
+    cts: balance round 2, clk pins 436.2 to 493.6 ps at the slow corner, 24 buffers so far, delays BUFx12 28.5 BUFx4 31.7
+    cts: balance round 3, clk pins 454.0 to 493.6 ps at the slow corner, 32 buffers so far, delays BUFx12 29.8 BUFx4 29.1
+    cts: balanced with 32 buffers, clk pins 454.0 to 493.6 ps (39.6 ps) at the slow corner
+
+The route of release 1.1's first layout (route-7) was started from the database of the first build above, before this change.
+
 SRAM enables
 ------------
 
