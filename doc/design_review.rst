@@ -183,7 +183,7 @@ Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree,
      - high
      - Extraction took release-1.0's hold from +17.3 ps (SS) and +8.3 ps (FF) at global route to -13.2 and -7.7 ps, and a hold margin of 25 ps asked for a buffer on 11,454 endpoints (route-4). A power step at the routing stage that mends hold only to 6 ps, sizes drivers toward their slew limits and makes the RVT swaps that the ECO uses for hold would send thousands of endpoints to an ECO built for a few hundred.
      - The routing stage keeps its margins of 25 ps setup, 15 ps hold and 20% on slew and load. Fewer hold buffers come from the balanced tree alone. Threshold recovery is done only in the ECO, on extracted parasitics.
-     - The routing stage's margins and repair counts in the routing record of release 1.1, and the ECO record's hold and limit counts before and after.
+     - The routing stage's margins and repair counts in route-7, where the hold buffers came to 3,325 against release-1.0's 965, and the ECO record's hold and limit counts before and after.
    * - P2
      - high
      - The estimate was 24.6 ps optimistic on average and 57.3 ps at the 90th percentile on route-6's worst paths. The ECO swapped only while setup was below 0 ps, to a 10 ps margin, so a result between 0 and +17 ps would ship unchanged and release-1.0's +17.0 ps would be lost.
@@ -193,7 +193,7 @@ Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree,
      - medium
      - Skew reads the same on placement parasitics and on extracted wires, so the skew on the worst path costs it in both and opens no gap between them. The gap of 76 ps between the routing stage's figure (+11.4 ps) and extraction (-64.8 ps) in route-6 comes from the estimate of the channel wires and from judging the repaired design on an incremental global route.
      - The estimate's capacitance is raised by layer, from extraction of release-1.0 (correlation-2). The repaired design is routed globally again from the start and judged on that route, whose guides the detailed router follows.
-     - correlation-2, and the comparison of the full global route with extraction in the routing record of release 1.1.
+     - correlation-2 and route-7. In route-7 the detailed route read +28.2 ps at SS before the ECO, 18.0 ps above the route that the router followed and 121.9 ps above the last full global route, whose misses lay on nets that it alone detoured.
    * - P4
      - medium
      - A saving of 4.1 mW outside the SRAMs has three small sources (1.24 mW of leakage, hold buffers that must partly stay, sizing down on a thin setup budget), while padding buffers add to the 13.4 mW of the clock network, and each attempt costs a sign-off run of over four hours.

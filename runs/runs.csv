@@ -37,3 +37,4 @@ cts-5,2026-12-26,eca8038,cts,9.9,0.0,2.7,-,-,14910.0,117431
 correlation-2,2026-12-26,129ed5b,route,-64.8,-3063.3,-10.4,0,-,-,-
 scan-en-1,2026-12-26,129ed5b,signoff,301.8,0.0,-6.2,-,-,-,-
 power-flow-1,2026-12-26,129ed5b,power,-,-,-,-,-,-,-
+route-7,2026-12-26,3286a1d,route,28.2,0.0,-1.6,0,0,-,121775

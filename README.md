@@ -22,15 +22,15 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode (release-1.0 steps) | not yet measured |
 | clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF) | 21.1 ps (28.8 at SS) on placement parasitics at the clock stage (cts-5, second build, 65f4666) |
 | data slew and load | Liberty's limits | no pin over its limit at any corner in either mode | not yet measured |
-| `clk` skew over every clock pin at SS, extracted | ≤ 60 ps (release 1.1) | 100.8 ps (320.2 to 421.0), 94.8 ps by the sign-off command | 39.6 ps (454.0 to 493.6) on placement parasitics at the clock stage (cts-5, second build, 65f4666); release-1.0 read 100.4 there |
-| setup at SS, func, detailed route before the ECO, against the routing stage's full global route | within 25 ps (release 1.1) | -64.8 against +11.4 ps on the incremental route (route-6) | not yet measured |
+| `clk` skew over every clock pin at SS, extracted | ≤ 60 ps (release 1.1) | 100.8 ps (320.2 to 421.0), 94.8 ps by the sign-off command | 39.6 ps (454.0 to 493.6) on placement parasitics at the clock stage (cts-5, second build, 65f4666); release-1.0 read 100.4 there. On extracted wires the first version of the tree, 39.8 ps on placement parasitics, spread over 78.3 ps (route-7, 3286a1d) |
+| setup at SS, func, detailed route before the ECO, against the routing stage's full global route | within 25 ps (release 1.1) | -64.8 against +11.4 ps on the incremental route (route-6) | +28.2 ps extracted, against +10.2 ps on the route that the router followed and -93.7 ps on the last full global route (route-7, 3286a1d) |
 | throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 (bench) | 288 (bench, 5cabc3c) |
 | step latency | ≤ 10 cycles | 10 on every step of every run (release-1.0 steps) | 10 (make latency, 5cabc3c) |
 | outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | unchanged |
 | utilization | 54% at the start | 53.7% at the floorplan (place-11), 59.0% routed (fill left out) | not yet measured |
 | SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) (release-1.0 steps) | 0.4% at the clock stage (cts-5, second build, 65f4666) |
 | cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | 117,975 at the clock stage (cts-5, second build, 65f4666) |
-| routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | not yet measured |
+| routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | 876,556 um, 0 router markers before the ECO (route-7, 3286a1d) |
 | DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | not yet measured |
 | power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | expected 78.3 mW from the SRAMs' `ce` duty (sram-duty-1, estimate) |
 | static IR drop | ≤ 3%, ≤ 1.62% in release 1.1 or a new share in the notes | 1.62% (11.3 mV), 55 source points a rail on M9 | not yet measured |
