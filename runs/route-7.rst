@@ -83,6 +83,54 @@ Clock tree on extracted wires
 
 The tree that spread over 39.8 ps on placement parasitics spreads over 78.3 ps on extracted wires at SS, so the check fails on the skew limit and on one clock pin at 60.6 ps. The groups did not move alike. The compensation unit's gated registers came earlier (410.8 to 448.1 ps, against 453.8 to 489.1 on placement parasitics), and the window ingest's gated registers and the window SRAMs came later relative to the rest (up to 489.0 and 483.7 ps, while the mean fell by 29 ps). In release-1.0 the two spreads agreed (100.4 and 100.8 ps), but by chance: the balancing step now tunes each branch to within a few picoseconds of the placement estimate, which gives every clock wire the resistance and capacitance of M5, and the branches differ in how far that is from their routed wires. The step must be judged on a better estimate of the clock wires, for example one fitted to the extracted clock nets of this layout, or on the clock nets' global route.
 
+Power
+-----
+
+``make power`` on ``5_route.odb`` with the routing stage's extraction (``5_route.spef``) and the netlist written from the database, before the ECO (17 minutes at 4 threads)::
+
+    power: 412324 of 412324 pins annotated from workload.saif (scope power_tb/bench/dut), 0 unannotated (0.00%)
+    power: 3070 cells in the clock network, 9 of 9 SRAM clock pins behind a clock gate
+    power: total 50.66 mW, srams 9.73, clock 13.45, registers 14.52, combinational 12.95, leakage 1.25
+    power: with the specification's 3.0 mW for each SRAM, total 77.66 mW, srams 36.73, without the srams 40.93
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - release-1.0 (sign-off)
+     - route-7 (flow, before the ECO)
+     - release 1.1 target
+   * - in all, with 3.0 mW for each SRAM
+     - 95.52
+     - 77.66
+     - at most 85.9
+   * - SRAMs, with 3.0 mW for each
+     - 54.30
+     - 36.73
+     - 
+   * - without the SRAMs
+     - 41.22
+     - 40.93
+     - at most 41.2
+   * - clock network
+     - 13.4
+     - 13.45
+     - at most 13.4
+   * - registers
+     - 14.6
+     - 14.52
+     - 
+   * - combinational
+     - 13.2
+     - 12.95
+     - 
+   * - leakage (part of the groups)
+     - 1.24
+     - 1.25
+     - 
+
+The SRAM gates take 17.6 mW from the SRAMs, close to the 17.2 mW that sram-duty-1 expected from the ``ce`` duty. The clock network stays at release-1.0's figure: the nine gates, the SRAM buffers, the builder's 23 delay buffers and the balancing step's 23 add about as much as the SRAM leaf buffers of release-1.0 and the gating of the SRAM pins take away. It is 0.05 mW over its target here, before the ECO's threshold recovery, which does not touch clock cells. The figure rests on the kit's SRAM model and on the flow's own power step, not on the sign-off command, which was not run on this layout.
+
 Repair counts
 -------------
 

@@ -32,12 +32,12 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | 117,975 at the clock stage (cts-5, second build, 65f4666) |
 | routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | 876,556 um, 0 router markers before the ECO (route-7, 3286a1d) |
 | DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | not yet measured |
-| power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | expected 78.3 mW from the SRAMs' `ce` duty (sram-duty-1, estimate) |
+| power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | 77.66 mW, SRAMs 36.73 mW, clock network 13.45 mW, 40.93 mW without the SRAMs, by the flow's power step before the ECO (route-7, 3286a1d, estimate); 78.3 mW expected from the SRAMs' `ce` duty (sram-duty-1) |
 | static IR drop | ≤ 3%, ≤ 1.62% in release 1.1 or a new share in the notes | 1.62% (11.3 mV), 55 source points a rail on M9 | not yet measured |
 | scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | not yet measured |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (sign-off command, 5cabc3c) |
 | coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (sign-off command, 5cabc3c) |
-| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 592 s on a fresh clone with an empty HOME, 13 of 13 steps (5cabc3c) |
+| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 545 s on a fresh clone with an empty HOME, 13 of 13 steps (a303f3b) |
 
 ## Building and testing
 
