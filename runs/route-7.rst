@@ -129,7 +129,7 @@ Power
      - 1.25
      - 
 
-The SRAM gates take 17.6 mW from the SRAMs, close to the 17.2 mW that sram-duty-1 expected from the ``ce`` duty. The clock network stays at release-1.0's figure: the nine gates, the SRAM buffers, the builder's 23 delay buffers and the balancing step's 23 add about as much as the SRAM leaf buffers of release-1.0 and the gating of the SRAM pins take away. It is 0.05 mW over its target here, before the ECO's threshold recovery, which does not touch clock cells. The figure rests on the kit's SRAM model and on the flow's own power step, not on the sign-off command, which was not run on this layout.
+The SRAM gates take 17.6 mW from the SRAMs, close to the 17.2 mW that sram-duty-1 expected from the ``ce`` duty. The clock network stays within 0.05 mW of release-1.0's figure, with the nine gates, their buffers, the builder's 23 delay buffers and the balancing step's 23 added and the nine SRAM leaf buffers of release-1.0 gone; the parts were not measured one by one. It is 0.05 mW over its target here, before the ECO's threshold recovery, which does not touch clock cells. The figure rests on the kit's SRAM model and on the flow's own power step, not on the sign-off command, which was not run on this layout.
 
 Repair counts
 -------------

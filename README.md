@@ -39,6 +39,14 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (sign-off command, 5cabc3c) |
 | CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 545 s on a fresh clone with an empty HOME, 13 of 13 steps (a303f3b) |
 
+## Open items of release 1.1
+
+- No release run of release 1.1 has been made, so none of its figures is signed off, and the DRC windows of its layout have not been covered by further seeds.
+- The `clk` skew over every clock pin at SS reads 78.3 ps on the extracted wires of route-7, against the 60 ps target, although the balancing step left 39.8 ps on placement parasitics (signoff/pending).
+- The clock network reads 13.45 mW before the ECO in route-7, 0.05 mW over its target of 13.4 mW.
+- The routing stage added 3,325 hold buffers in route-7, against 965 in release-1.0.
+- The hand-off views, the integration notes' insertion delays and the IR drop of release 1.1 are not yet made.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, ImageMagick (for the README's picture only), Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Every build writes under `build/`.
