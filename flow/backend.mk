@@ -11,7 +11,7 @@ BACKEND_CHECKS := $(FLOW_BUILD)/checks
 
 CTS_INPUTS := $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_BUILD)/5_cts.odb flow/route.tcl $(FLOW_SETUP) $(FUNC_SDC)
-ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl flow/eco_cells.tcl $(FLOW_SETUP) $(FUNC_SDC)
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl flow/eco_clock.tcl flow/eco_cells.tcl $(FLOW_SETUP) $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb flow/finish.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 VIEWS_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds flow/views.tcl $(FLOW_SETUP) $(FUNC_SDC) sdc/tmr_shift.sdc sdc/tmr_func_boundary.sdc sdc/tmr_shift_boundary.sdc
 

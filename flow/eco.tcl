@@ -77,6 +77,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# clock skew on the extracted wires, before any repair reads the arrivals: tree cells are
+# swapped to a faster or slower flavour until the spread of clk over every register and SRAM
+# clock pin at the slow corner is within 45 ps, 15 ps inside the release's 60 ps, without a
+# clock pin over 55 ps of slew (flow/eco_clock.tcl). On route-7 this took 78.3 ps to 46.7 ps with
+# 23 swaps (runs/eco-clock-1.rst).
+source flow/eco_clock.tcl
+if {[balance_clock_flavours clk 45.0 55.0] > 0} {
+  # the resizer's own parasitics must follow swaps made outside it (EST-0104 in the clock-tree
+  # stage), so the stage's opening reads are made again; the swaps moved no pin
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+  }
+}
+report_corners "eco: clock balanced"
+
 proc driver_of {inst_name pin_name} {
   global block
   set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
