@@ -59,7 +59,32 @@ The skew at SS is now within the 60 ps target (route-7 before the swaps: 78.3 ps
 
 A second test with a 60 ps target stopped at 54.3 ps after 12 swaps and was followed by the ECO's setup repair (threshold swaps, 25 ps margin), which found setup at +29.2 ps and nothing to repair, so it did not show whether the resizer accepts swaps made before it. The stage therefore reads its parasitics again after the swaps, as it did at its start.
 
+The first part of the ECO on route-7
+------------------------------------
+
+``flow/eco.tcl`` of commit 4dd478c on route-7's routed database, 4 threads (``FLOW_BUILD=build/flow FLOW_THREADS=4 openroad -threads 4 flow/eco.tcl``), 33 minutes::
+
+    eco: routed slow: setup 28.2 ps, tns 0.0 ps, hold 2.5 ps, hold tns 0.0 ps
+    eco: routed fast: setup 207.6 ps, tns 0.0 ps, hold -1.6 ps, hold tns -4.3 ps
+    eco: clock clk, 11706 clock pins, skew 78.3 ps at the slow corner before, 46.7 ps after 23 flavour swaps of tree cells (431.5 to 478.2 ps), target 45.0 ps
+    eco: clock balanced slow: setup 29.2 ps, tns 0.0 ps, hold 10.2 ps, hold tns 0.0 ps
+    eco: clock balanced fast: setup 204.8 ps, tns 0.0 ps, hold 1.0 ps, hold tns 0.0 ps
+    eco: worst register clock-pin slew 60.6 ps at the slow corner, 1 leaf buffers made SLVT
+    eco: 2 drivers of pins over their slew limit made SLVT, 49 pins still over at the slow corner
+    eco: func, 6 cells slowed for hold, hold 4.1 ps fast, 23.2 ps slow
+    eco: threshold recovery, 6000 LVT cells now RVT, 8920 put back, setup 28.6 ps, hold 4.1 ps
+    eco: 6032 threshold swaps made in the routed database, every wire kept
+
+Of the 23 swaps, 7 made cells above the latest pins faster (window ingest's gated tree, the buffer of one SRAM gate, and two cells of the ungated tree) and 16 made cells above the earliest pins slower (eleven in the compensation unit's gated tree, two engines' leaves, a leaf and a leaf-reach buffer of the ungated tree, a delay buffer of the builder and a balancing buffer of the clock-tree stage). The swaps raised hold by 7.7 ps at SS and by 2.6 ps at FF. The resizer ran after the swaps with the parasitics read again.
+
+The clock check on the database with the swaps (``5_eco_swaps.odb``, before the ECO's second part) passes in both modes at every corner::
+
+    check_clocks func slow: clk clock-pin slew worst 56.3 ps at u_row_aligner1.aligned[127]$_DFF_P_/CLK, 0 of 11706 pins over 60.0 ps
+    check_clocks func slow: clk, ... insertion 431.5 to 478.2 ps (mean 448.7, early mean 391.8), skew 46.7 ps, ...
+    check_clocks func typical: clk clock-pin slew worst 48.5 ps ..., skew 44.1 ps
+    check_clocks func fast: clk clock-pin slew worst 44.8 ps ..., skew 42.9 ps
+
 What this run does not show
 ---------------------------
 
-The setup and hold repairs and the threshold recovery of the ECO did not run after the swaps here, and the sign-off command was not run on this database. The release run of 1.1 is the first run of the whole ECO with this step.
+The ECO's second part (buffers and new wires), the finish stage and the sign-off command were not run on route-7 after the swaps. The release run of 1.1 is the first run of the whole ECO with this step.
