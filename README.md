@@ -42,9 +42,9 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 ## Open items of release 1.1
 
 - No release run of release 1.1 has been made, so none of its figures is signed off, and the DRC windows of its layout have not been covered by further seeds.
-- The `clk` skew over every clock pin at SS reads 78.3 ps on the extracted wires of route-7, against the 60 ps target, although the balancing step left 39.8 ps on placement parasitics (signoff/pending).
+- The `clk` skew over every clock pin at SS read 78.3 ps on the extracted wires of route-7, against the 60 ps target, although the balancing step left 39.8 ps on placement parasitics. The ECO stage now balances again on the extracted wires by threshold swaps of tree cells. On route-7 the first part of the ECO then gave 46.7 ps at SS, 44.1 at TT and 42.9 at FF, with a clock-pin slew of 56.3 ps at SS, and the clock check passed (eco-clock-1, e7a76ea). The release run decides it.
 - The clock network reads 13.45 mW before the ECO in route-7, 0.05 mW over its target of 13.4 mW.
-- The routing stage added 3,325 hold buffers in route-7, against 965 in release-1.0.
+- The routing stage added 3,325 hold buffers in route-7, against 965 in release-1.0. Its first hold repair found about as many endpoints (2,780 against 2,723) and added the same area, 0.7% of the cells' area, in three times as many buffers. Why it chose smaller buffers has not been traced.
 - The hand-off views, the integration notes' insertion delays and the IR drop of release 1.1 are not yet made.
 
 ## Building and testing
