@@ -38,3 +38,5 @@ correlation-2,2026-12-26,129ed5b,route,-64.8,-3063.3,-10.4,0,-,-,-
 scan-en-1,2026-12-26,129ed5b,signoff,301.8,0.0,-6.2,-,-,-,-
 power-flow-1,2026-12-26,129ed5b,power,-,-,-,-,-,-,-
 route-7,2026-12-26,3286a1d,route,28.2,0.0,-1.6,0,0,-,121775
+eco-clock-1,2026-12-26,4dd478c,eco (first part on route-7),28.6,0.0,4.1,-,-,-,-
+correlation-3,2026-12-26,3286a1d,route (estimate against extraction on route-7),28.2,0.0,-,0,-,-,-
