@@ -20,8 +20,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/rep
 # a stage reruns when the content of its inputs changes, whatever their dates
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(1) | sha256sum > $$new && if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 # the run stops at the first failing command and shows the end of its log
@@ -32,7 +31,8 @@ endef
 
 .PHONY: synth floorplan pdn scan place place-check place-check-selftest flow-clean
 
-# stamps are remade on every run but keep their date unless the hash changes
+# stamps are remade on every run but keep their date unless the hash changes; each make writes
+# its own temporary file, since the sign-off runs two makes side by side
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v

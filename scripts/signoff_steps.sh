@@ -6,20 +6,18 @@ set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff-steps
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=""
+results="$logs/results.txt"
+: > "$results"
 
+# one line for each step in the results file, since the lanes below run in their own shells
 tally() {
     local name=$1
     local status=$2
     local seconds=$3
+    echo "$name $status $seconds" >> "$results"
     if [ "$status" -eq 0 ]; then
-        passed=$((passed + 1))
         echo "signoff: $name passed ($seconds s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
         echo "signoff: $name FAILED ($seconds s), last lines of $logs/$name.log:"
         tail -n 25 "$logs/$name.log"
     fi
@@ -43,37 +41,56 @@ verdict() {
     [[ "$line" == "SIGNOFF PASS"* ]]
 }
 
-# the layout comes first: a failure here leaves nothing for the rest to judge
+# the layout comes first: a failure here leaves nothing for the rest to judge, and every later
+# step would start the layout again
 step build make finish
+if grep -q "^build [^0]" "$results"; then
+    echo "signoff: 0 passed, 1 failed (failed: build); nothing else was run"
+    exit 1
+fi
 
-# the command runs beside the project's checks, which use at most 4 threads each
+# the command runs beside the project's checks, which run in two lanes of at most 4 threads each
 start=$SECONDS
 verdict &
 command=$!
 
-step views make views BACKEND_THREADS=4
-step read-views make read-views
-step read-views-selftest make read-views-selftest
-step final-check make final-check BACKEND_THREADS=4
-step final-check-selftest make place-check-selftest FLOW_THREADS=4
-step clocks make check-clocks BACKEND_THREADS=4
-step engine-loops make check-engine-loops BACKEND_THREADS=4
-step slvt make check-slvt
-step backend-checks-selftest make backend-checks-selftest BACKEND_THREADS=4
-step scan-shift make scan-shift
-step scan-shift-selftest make scan-shift-selftest
-step latency make latency
-step latency-selftest make latency-selftest
-step fourstate make fourstate
-step fourstate-selftest make fourstate-selftest
-step sram-clock make sram-clock
-step sram-clock-selftest make sram-clock-selftest
-step power make power
-step power-selftest make power-selftest
+lane_views() {
+    step views make views BACKEND_THREADS=4
+    step read-views make read-views
+    step read-views-selftest make read-views-selftest
+    step clocks make check-clocks BACKEND_THREADS=4
+    step engine-loops make check-engine-loops BACKEND_THREADS=4
+    step slvt make check-slvt
+    step latency make latency
+    step latency-selftest make latency-selftest
+    step fourstate make fourstate
+    step fourstate-selftest make fourstate-selftest
+}
+
+lane_layout() {
+    step final-check make final-check BACKEND_THREADS=4
+    step final-check-selftest make place-check-selftest FLOW_THREADS=4
+    step backend-checks-selftest make backend-checks-selftest BACKEND_THREADS=4
+    step scan-shift make scan-shift
+    step scan-shift-selftest make scan-shift-selftest
+    step sram-clock make sram-clock
+    step sram-clock-selftest make sram-clock-selftest
+    step power make power
+    step power-selftest make power-selftest
+}
+
+lane_views &
+views_lane=$!
+lane_layout &
+layout_lane=$!
+wait $views_lane $layout_lane
 
 wait $command
 tally command $? $((SECONDS - start))
 grep -h "^verdict:" "$logs/command.log"
 
+passed=$(awk '$2 == 0' "$results" | wc -l)
+failed=$(awk '$2 != 0' "$results" | wc -l)
+failures=$(awk '$2 != 0 {printf " %s", $1}' "$results")
 echo "signoff: $passed passed, $failed failed${failures:+ (failed:$failures)}"
 [ "$failed" -eq 0 ]
