@@ -61,7 +61,7 @@ The whole sign-off is
 
     make signoff
 
-It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check and the flow's power report, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. From an empty `build/` it took 4 h 10 min in release-1.0 on 8 threads: 3 h for the layout, most of it in the two detailed routes (about 43 GB of memory), and about an hour for the sign-off command beside the project's checks.
+It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check and the flow's power report, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` it took 4 h 10 min in release-1.0 on 8 threads: 3 h for the layout, most of it in the two detailed routes (about 43 GB of memory), and about an hour for the sign-off command beside the project's checks.
 
 Other targets:
 
