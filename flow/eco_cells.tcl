@@ -266,7 +266,7 @@ proc hold_ends {} {
   return $ends
 }
 
-proc mend_hold {label} {
+proc mend_hold {label {check_setup 1}} {
   global hold_buffer
   set skipped {}
   for {set round 1} {$round <= 3} {incr round} {
@@ -280,7 +280,7 @@ proc mend_hold {label} {
       if {$name in $skipped} continue
       set pin [get_pins $name]
       set setup [get_property $pin slack_max]
-      if {[string is double -strict $setup] && $setup < 50.0} {
+      if {$check_setup && [string is double -strict $setup] && $setup < 50.0} {
         lappend skipped $name
         puts [format "eco cells: %s, %s left at hold %.1f ps, setup %.1f ps" $label $name $slack $setup]
         continue
@@ -298,9 +298,14 @@ mend_hold shift
 set_case_analysis 0 [get_ports scan_en]
 
 # scan_en itself, which the shift mode times to every SE pin; every other repair holds it at 0 or
-# 1, and in scan-en-1 sixteen SE pins beside its input buffer missed hold by up to 6.2 ps at SS
+# 1, and in scan-en-1 sixteen SE pins beside its input buffer missed hold by up to 6.2 ps at SS.
+# The setup that this session reads at an SE pin is the functional budget's (about -460 ps in the
+# release run of 1.1, which therefore left three SE pins at up to -7.9 ps of hold), while scan_en
+# is constant in functional operation and the shift mode bounds it by 10 ns from the port, with
+# over 2 ns to spare (scan-en-1). A buffer on an SE pin delays only scan_en's own path, so this
+# pass does not weigh setup.
 unset_case_analysis [get_ports scan_en]
-mend_hold "scan enable"
+mend_hold "scan enable" 0
 set_case_analysis 0 [get_ports scan_en]
 
 puts [format "eco cells: %d buffers added, %d pins over 90%% of the slew limit, %d over 90%% of the capacitance limit" \
