@@ -32,6 +32,13 @@ modes = ["func"]
 reason = "the core reset enters through the reset synchronizer alone"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+modes = ["shift"]
+reason = "scan_en is free in the shift mode since scan-en-1 and the crossing check takes it as 0, so the core reset's path into the reset synchronizer is searched in shift as in the functional mode; the synchronizer is the same"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
 reason = "four-phase handshake request and acknowledge, each into a two-flop synchronizer"
