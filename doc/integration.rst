@@ -230,6 +230,49 @@ The SDCs count each budget from the clock edge at the block's ``clk`` or ``hclk`
 
 The figures were measured in the release run (release-1.0, commit 2ee3c4a) with extracted parasitics and the views' derates, from an ideal edge at the pin and without the SRAM clock pins. The last column counts from the edge before the SDC's driving cell, as the flow's budgets did, and agrees with the clock arrival that the sign-off command reports in the same run. The same figures stand at the head of each SDC view. The Liberty views carry the ``clk`` tree path as well (276.1 to 398.3 ps at SS and 162.6 to 247.9 ps at FF in release-1.0).
 
+Release 1.1 raises the insertion delay, since its tree balances the SRAM clock gates against the ungated branches. Its release run (release-1.1, commit 31b1536) was not signed off (README, Open items), so these figures are those of that run's layout and views, measured in the same way:
+
+.. list-table:: Insertion delay of release 1.1 and its change from release-1.0 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Mean with the SDC's driving cell
+     - Change of the mean with the driving cell
+   * - ``clk``
+     - SS
+     - 396.3
+     - 352.0
+     - 458.5
+     - 413.1
+     - +57.0
+   * - ``clk``
+     - FF
+     - 244.3
+     - 213.4
+     - 291.5
+     - 251.4
+     - +41.1
+   * - ``hclk``
+     - SS
+     - 185.6
+     - 169.8
+     - 203.6
+     - 215.2
+     - +0.9
+   * - ``hclk``
+     - FF
+     - 121.3
+     - 110.8
+     - 133.9
+     - 133.3
+     - +0.4
+
+A parent that was balanced to release-1.0 must clock its registers on paths to and from ``clk`` ports 57.0 ps later at SS and 41.1 ps later at FF (the means with the driving cell, as the SDC views state them), or lose that much on every output's setup and every input's hold. ``hclk`` is unchanged within a picosecond. The spread of ``clk`` over every register and SRAM clock pin fell from 100.8 ps to 54.2 ps at SS (``scripts/check_clocks.tcl``), so the earliest and latest registers lie closer to the mean than in release-1.0.
+
 Note that outputs counted from the block's clock pin miss their budgets unless the parent's registers are clocked one insertion delay later. Of the sampled ports in release-1.0, four outputs miss at SS counted from the pin: ``cmd_ready`` by 155.8 ps, ``res_data[0]`` by 70.8 ps, ``scan_out[0]`` by 65.4 ps and ``win_tready`` by 31.2 ps. With the parent's registers clocked one mean insertion delay later they have 164.2, 249.2, 254.6 and 288.8 ps. At FF every sampled output meets its budget from the pin. Inputs show the same effect on hold: ``win_tdata[0]`` has -212.7 ps of hold at SS counted from the pin and +107.3 ps with the parent's register clocked one insertion delay later.
 
 Hold margin
@@ -244,7 +287,7 @@ The block has one supply, VDD with VSS. Its supply pins are 11 VDD and 11 VSS st
 
 The parent grid must meet each M9 strap at least every 43.2 um along it. The block's static IR drop was computed with exactly these points as its sources: the first 21.6 um from the strap's south end and then every 43.2 um, five on each strap and 55 on each net. The ``[power]`` table of ``signoff/tmr.toml`` lists them, and ``scripts/power_sources.tcl`` prints them from the power grid. A sparser connection raises the drop inside the block above the figure below.
 
-release-1.0 measured a static IR drop of 1.62% (11.35 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%.
+release-1.0 measured a static IR drop of 1.62% (11.35 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%. Release 1.1's run (release-1.1) measured 1.38% (9.66 mV) with the same source points, since the SRAM clock gates cut the power from 95.5 to 78.1 mW, so the block's share of 1.62% stands.
 
 On the testbench's workload run (Verification, Runs) release-1.0 reports 95.5 mW for the block, of which 54.3 mW in the SRAMs, 13.4 mW in the clock network and 1.24 mW of leakage. The SRAM has a typical-only model, so every figure that rests on it is an estimate: the power, the IR drop, and the clock insertion delays in the part that the SRAM clock pins load.
 
