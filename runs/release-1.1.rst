@@ -1,7 +1,7 @@
 Release run 1.1 (release-1.1)
 =============================
 
-``make signoff`` on a fresh clone of commit 31b1536 with an empty ``build/`` (a link to an empty folder under ``/var/cache``), 8 threads for the flow, 6 cores for the sign-off command and two lanes of the project's checks at up to 4 threads each. The run started at 17:56. The layout was built by 21:15 and the sign-off command had ended by 21:46; the last project checks ran after that (below). Later commits change documents and run records only, so the run holds for them too.
+``make signoff`` on a fresh clone of commit 31b1536 with an empty ``build/`` (a link to an empty folder under ``/var/cache``), 8 threads for the flow, 6 cores for the sign-off command and two lanes of the project's checks at up to 4 threads each. The run started at 17:56. It ended at 22:11 (4 h 15 min): the layout took 3 h 19 min and the command 56 minutes beside the project's checks, whose lanes ended last. Later commits change documents and run records only, so the run holds for them too.
 
 First try
 ---------
@@ -254,7 +254,54 @@ The placement-parasitics table of the clock stage (before and after) is in cts-5
 The project's checks
 --------------------
 
-(the project steps are listed once the run has ended)
+::
+
+    signoff: build passed (11937 s)
+    signoff: final-check passed (225 s)
+    signoff: final-check-selftest passed (123 s)
+    signoff: views passed (588 s)
+    signoff: read-views passed (6 s)
+    signoff: read-views-selftest passed (31 s)
+    signoff: clocks passed (493 s)
+    signoff: engine-loops passed (179 s)
+    signoff: slvt passed (8 s)
+    signoff: latency passed (50 s)
+    signoff: latency-selftest passed (54 s)
+    signoff: fourstate passed (1 s)
+    signoff: fourstate-selftest passed (0 s)
+    signoff: backend-checks-selftest passed (1486 s)
+    signoff: scan-shift passed (356 s)
+    signoff: scan-shift-selftest passed (418 s)
+    signoff: sram-clock passed (1 s)
+    signoff: sram-clock-selftest passed (0 s)
+    signoff: power passed (581 s)
+    signoff: power-selftest passed (145 s)
+    signoff: command FAILED (3335 s), last lines of build/signoff-steps/command.log:
+    verdict: SIGNOFF FAIL tmr (not signed off): 25 passed; failed: crossings, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record, exit 1
+    signoff: 20 passed, 1 failed (failed: command)
+
+Every project check and self-test passed. The scan shift compared every chain of the final netlist with no wrong bit (``scan_shift: PASS, 12180 flops in 9 chains, 2992 cycles``), and the latency check measured 10 cycles as the largest step latency. The floorplan check passed with chains of 1,461 to 1,464 flops on ``clk`` and 483 on ``hclk``, a starting utilization of 52.7% and a placed utilization of 58.3%.
+
+Clock tree (``scripts/check_clocks.tcl``, extracted, func; the shift mode reads the same)::
+
+    check_clocks func slow: clk clock-pin slew worst 36.3 ps at u_window_ingest.gen_window.first_part[97]$_DFF_P_/CLK, 0 of 11706 pins over 60.0 ps
+    check_clocks func slow: clk, 17645 tree pins, 11706 clock pins, insertion 422.4 to 476.6 ps (mean 440.8, early mean 385.4), skew 54.2 ps, ...
+    check_clocks func typical: clk clock-pin slew worst 30.0 ps ..., skew 48.3 ps
+    check_clocks func fast: clk clock-pin slew worst 27.7 ps ..., skew 47.1 ps
+
+Engine loops and SLVT share::
+
+    check_engine_loops: accumulate worst slack 148.0 ps, engine 2, ...
+    check_engine_loops: compare worst slack 69.5 ps, engine 7, ...
+    check_engine_loops: terminate worst slack 197.5 ps, engine 5, ...
+    check_slvt: 122001 cells, LVT 25401, RVT 95091, SLVT 1509 (1.2%, limit 32.0%)
+
+The flow's power step on the final database (``make power``) against the command::
+
+    power: total 50.65 mW, srams 9.73, clock 13.33, registers 14.54, combinational 13.04, leakage 1.23
+    power: with the specification's 3.0 mW for each SRAM, total 77.65 mW, srams 36.73, without the srams 40.92
+
+The command gave 78.07 mW, 37.11 mW for the SRAMs (with its fixed 3.0 mW each), 40.96 mW without them and 13.33 mW in the clock network. The step agrees within 0.42 mW in all and 0.04 mW without the SRAMs. The SRAM figures rest on the kit's SRAM power model, which charges its clock-pin energy on every edge that reaches the pin; with the gates, only the edges of cycles in which ``ce`` is high reach it.
 
 Views
 -----
