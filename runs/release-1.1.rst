@@ -42,7 +42,7 @@ Release 1.1 is not signed off by this run. The two items that failed::
 - Hold of ``scan_en`` at three SE pins in the shift mode at SS. The ECO's scan-enable hold pass found them (up to -7.9 ps in its own session) and left them, since its guard read the setup at each SE pin under the functional budgets (about -460 ps), where ``scan_en`` is constant in operation, and skips any endpoint under 50 ps of setup. Commit d4211fb drops that guard for the scan-enable pass only.
 - The crossing list names the core reset into its synchronizer for the functional mode only. The shift SDC now leaves ``scan_en`` free (scan-en-1), the crossing check takes it as 0, and the same reset path is then searched in the shift mode. Commit cc0539f lists it for the shift mode with its reason.
 
-Both need a new run of the ECO's second part, the finish stage and the command; eco-5 makes that run on this layout.
+Both need a new run of the ECO's second part, the finish stage and the command. eco-5 started that run on this layout.
 
 Flow
 ----
