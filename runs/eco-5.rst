@@ -22,4 +22,8 @@ The scan-enable pass buffered 22 SE pins this time, from -7.9 ps up to its 6 ps 
 
     PASS  crossings    9 of 9 items passed, 105 s
 
-The slack item had not ended when the session closed, so the shift-mode hold of this layout is not yet read by the command.
+    PASS  slack        36 of 36 items passed, 600 s
+    setup_slack_func_SS_ns=0.030808  hold_slack_func_SS_ns=0.022604  hold_slack_func_FF_ns=0.006004
+    setup_slack_shift_SS_ns=0.21522  hold_slack_shift_SS_ns=0.022604  hold_slack_shift_TT_ns=0.016466  hold_slack_shift_FF_ns=0.006004
+
+Both items that failed in release-1.1 pass on this layout: shift hold at SS went from -4.2 to +22.6 ps, and setup is unchanged at +30.8 ps. This was a run of two items on a re-run ECO, not a sign-off; a new release run from a clean clone must sign release 1.1 off.

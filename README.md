@@ -6,7 +6,7 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the routed block of release 1.0 (release-1.0, commit 2ee3c4a): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: release 1.0 signed off; release 1.1 built and run, not signed off.** Release 1.0 is the release run release-1.0, `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing. It is rebuilt by checking out 2ee3c4a and running `make signoff`. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. Its release run, release-1.1 (`make signoff` from an empty `build/` on a fresh clone of 31b1536), met every power and clock target and gave SIGNOFF FAIL on two items: hold of `scan_en` at three SE pins in the shift mode at SS (-4.2 ps), which the ECO had left because it read the functional setup at those pins, and the core reset's crossing, which the list named for the functional mode only while the shift SDC now leaves `scan_en` free. Both are mended in the flow and the crossing list (d4211fb, cc0539f), but no run has yet checked the mend. A new release run is needed before release 1.1 is signed off.
+**Status: release 1.0 signed off; release 1.1 built and run, not signed off.** Release 1.0 is the release run release-1.0, `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing. It is rebuilt by checking out 2ee3c4a and running `make signoff`. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. Its release run, release-1.1 (`make signoff` from an empty `build/` on a fresh clone of 31b1536), met every power and clock target and gave SIGNOFF FAIL on two items: hold of `scan_en` at three SE pins in the shift mode at SS (-4.2 ps), which the ECO had left because it read the functional setup at those pins, and the core reset's crossing, which the list named for the functional mode only while the shift SDC now leaves `scan_en` free. Both are mended in the flow and the crossing list (d4211fb, cc0539f). With them, the ECO's second part re-run on the release layout passes the command's slack and crossings items, with shift hold at SS at +22.6 ps (eco-5). A new release run is needed before release 1.1 is signed off.
 
 The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them, the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.0); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only, and 85 of 40,203 compare points of release-1.0 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -41,7 +41,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 ## Open items of release 1.1
 
-- Release 1.1 is not signed off. Its release run (release-1.1, 31b1536) failed the sign-off command's slack item (shift hold at SS, -4.2 ps at three SE pins of `scan_en`) and crossings item (the core reset unlisted in the shift mode). Both are mended in later commits (d4211fb, cc0539f), but no run has yet checked the mend. A new release run from a clean clone must decide it.
+- Release 1.1 is not signed off. Its release run (release-1.1, 31b1536) failed the sign-off command's slack item (shift hold at SS, -4.2 ps at three SE pins of `scan_en`) and crossings item (the core reset unlisted in the shift mode). Both are mended in later commits (d4211fb, cc0539f). With them, the ECO's second part re-run on the release layout passes the command's slack and crossings items, with shift hold at SS at +22.6 ps (eco-5). A new release run from a clean clone must decide it.
 - The correlation target of the routing stage is missed on the pessimistic side: the detailed route read +24.7 ps at SS before the ECO, 30.1 ps above the route that the router followed and 90.8 ps above the last full global route (release-1.1; route-7: 18.0 and 121.9 ps). Three layouts have been measured (release-1.0, route-7, release-1.1; correlation-2 and correlation-3). The full global route takes detours that the router does not, so it is not the better judge (correlation-2).
 - DRC covered only the 111 windows that the command's own seed drew on the release-1.1 layout (20% of 552). Further seeds take about 14 minutes each at 6 cores and could not run beside the release run's checks in this session.
 - The routing stage added 2,928 hold buffers in release-1.1 (3,325 in route-7) against 965 in release-1.0. Its first hold repair found about as many endpoints as release-1.0's and added the same area, 0.7% of the cells' area, in about three times as many buffers. Why it chose smaller buffers has not been traced.
