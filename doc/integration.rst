@@ -230,7 +230,7 @@ The SDCs count each budget from the clock edge at the block's ``clk`` or ``hclk`
 
 The figures were measured in the release run (release-1.0, commit 2ee3c4a) with extracted parasitics and the views' derates, from an ideal edge at the pin and without the SRAM clock pins. The last column counts from the edge before the SDC's driving cell, as the flow's budgets did, and agrees with the clock arrival that the sign-off command reports in the same run. The same figures stand at the head of each SDC view. The Liberty views carry the ``clk`` tree path as well (276.1 to 398.3 ps at SS and 162.6 to 247.9 ps at FF in release-1.0).
 
-Release 1.1 raises the insertion delay, since its tree balances the SRAM clock gates against the ungated branches. Its release run (release-1.1, commit 31b1536) was not signed off (README, Open items), so these figures are those of that run's layout and views, measured in the same way:
+Release 1.1 raises the insertion delay, since its tree balances the SRAM clock gates against the ungated branches. Its release run (release-1.1a, commit 31b1536) was not signed off (README, Open items), so these figures are those of that run's layout and views, measured in the same way:
 
 .. list-table:: Insertion delay of release 1.1 and its change from release-1.0 (ps)
    :header-rows: 1
@@ -287,7 +287,7 @@ The block has one supply, VDD with VSS. Its supply pins are 11 VDD and 11 VSS st
 
 The parent grid must meet each M9 strap at least every 43.2 um along it. The block's static IR drop was computed with exactly these points as its sources: the first 21.6 um from the strap's south end and then every 43.2 um, five on each strap and 55 on each net. The ``[power]`` table of ``signoff/tmr.toml`` lists them, and ``scripts/power_sources.tcl`` prints them from the power grid. A sparser connection raises the drop inside the block above the figure below.
 
-release-1.0 measured a static IR drop of 1.62% (11.35 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%. Release 1.1's run (release-1.1) measured 1.38% (9.66 mV) with the same source points, since the SRAM clock gates cut the power from 95.5 to 78.1 mW, so the block's share of 1.62% stands.
+release-1.0 measured a static IR drop of 1.62% (11.35 mV) on the workload, with 3 mW counted for each SRAM, against the specification's 3% per rail. In a hierarchy the drops of the levels add, so the 3% is shared out between them. The block uses 1.62% of it, and the parent's grid from the supply to the straps may use at most the remaining 1.38%. Release 1.1's run (release-1.1a) measured 1.38% (9.66 mV) with the same source points, since the SRAM clock gates cut the power from 95.5 to 78.1 mW, so the block's share of 1.62% stands.
 
 On the testbench's workload run (Verification, Runs) release-1.0 reports 95.5 mW for the block, of which 54.3 mW in the SRAMs, 13.4 mW in the clock network and 1.24 mW of leakage. The SRAM has a typical-only model, so every figure that rests on it is an estimate: the power, the IR drop, and the clock insertion delays in the part that the SRAM clock pins load.
 

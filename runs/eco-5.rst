@@ -1,7 +1,7 @@
-The ECO's mend of scan_en hold on the release-1.1 layout (eco-5)
+The ECO's mend of scan_en hold on the release-1.1a layout (eco-5)
 ================================================================
 
-The release run of 1.1 (release-1.1, commit 31b1536) failed the sign-off command on the shift-mode hold of ``scan_en`` at three SE pins (-4.2 ps at SS) and on the core reset's crossing, unlisted in the shift mode. Commit d4211fb lets the ECO's scan-enable hold pass buffer SE pins whatever the functional setup reads there, and commit cc0539f lists the crossing for the shift mode.
+The release run of 1.1 (release-1.1a, commit 31b1536) failed the sign-off command on the shift-mode hold of ``scan_en`` at three SE pins (-4.2 ps at SS) and on the core reset's crossing, unlisted in the shift mode. Commit d4211fb lets the ECO's scan-enable hold pass buffer SE pins whatever the functional setup reads there, and commit cc0539f lists the crossing for the shift mode.
 
 This run repeats the ECO's second part (``flow/eco_cells.tcl`` of commit cc0539f) and the finish stage on the release run's own first-part database (``5_eco_swaps.odb``) and extraction, 8 threads, in a build folder of its own, then runs the command's slack and crossings items on the result (``signoff run --only slack,crossings``, its own ``--out``). The first part of the ECO is unchanged by the two commits, so its output is the one that a new run of the whole stage would give.
 
@@ -26,4 +26,4 @@ The scan-enable pass buffered 22 SE pins this time, from -7.9 ps up to its 6 ps 
     setup_slack_func_SS_ns=0.030808  hold_slack_func_SS_ns=0.022604  hold_slack_func_FF_ns=0.006004
     setup_slack_shift_SS_ns=0.21522  hold_slack_shift_SS_ns=0.022604  hold_slack_shift_TT_ns=0.016466  hold_slack_shift_FF_ns=0.006004
 
-Both items that failed in release-1.1 pass on this layout: shift hold at SS went from -4.2 to +22.6 ps, and setup is unchanged at +30.8 ps. This was a run of two items on a re-run ECO, not a sign-off; a new release run from a clean clone must sign release 1.1 off.
+Both items that failed in release-1.1a pass on this layout: shift hold at SS went from -4.2 to +22.6 ps, and setup is unchanged at +30.8 ps. This was a run of two items on a re-run ECO, not a sign-off; a new release run from a clean clone must sign release 1.1 off.

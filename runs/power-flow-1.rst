@@ -69,7 +69,7 @@ Other inputs
 
 The routing stage's database and parasitics (``5_route.odb``, ``5_route.spef``), with the netlist written from that database, read total 68.09 mW (SRAMs 26.91, clock network 13.44, registers 14.56, combinational 13.18, leakage 1.24).
 
-A copy of the release-1.0 database with a clock gate (ICGx1) inserted in front of each SRAM clock pin, enabled by that SRAM's ``ce`` as in the release-1.1 RTL, was read too. It is not a layout: the gates were placed on the clock buffers and the new nets had no parasitics. Before the parasitics check was added, the step found the 9 gates in the clock network (3090 cells) and 9 of 9 SRAM clock pins behind a gate, and read SRAMs 9.73 mW, clock network 13.48 mW, total 50.96 mW. The step now refuses that copy, because 9 loaded nets have no parasitics and 19 have them in part.
+A copy of the release-1.0 database with a clock gate (ICGx1) inserted in front of each SRAM clock pin, enabled by that SRAM's ``ce`` as in the release-1.1a RTL, was read too. It is not a layout: the gates were placed on the clock buffers and the new nets had no parasitics. Before the parasitics check was added, the step found the 9 gates in the clock network (3090 cells) and 9 of 9 SRAM clock pins behind a gate, and read SRAMs 9.73 mW, clock network 13.48 mW, total 50.96 mW. The step now refuses that copy, because 9 loaded nets have no parasitics and 19 have them in part.
 
 On a clock-tree database of the current RTL and ``flow/cts.tcl`` (``5_cts.odb``, not routed, so only the grouping was run), the walk finds 3070 cells in the clock network with every clock gate among them, and 9 of 9 SRAM clock pins behind a gate through the buffer that drives each pin.
 
@@ -94,4 +94,4 @@ At 4 threads, from an empty work folder and with other runs on the machine, ``ma
 Not checked
 -----------
 
-The added 3.0 mW for each SRAM is inferred from the sign-off command's note and its figures, and was not read from its method. The activity covers the whole run (37,507 clk cycles), including reset and the table programming before the first command (630 cycles outside the 36,877 from the first command to the last result). The parasitics check compares counts: the drivers without parasitics must not outnumber the drivers that load nothing, and the two lists are not compared name by name. The step was not run on a release-1.1 layout, which was not built.
+The added 3.0 mW for each SRAM is inferred from the sign-off command's note and its figures, and was not read from its method. The activity covers the whole run (37,507 clk cycles), including reset and the table programming before the first command (630 cycles outside the 36,877 from the first command to the last result). The parasitics check compares counts: the drivers without parasitics must not outnumber the drivers that load nothing, and the two lists are not compared name by name. The step was not run on a release-1.1a layout, which was not built.

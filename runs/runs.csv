@@ -40,5 +40,5 @@ power-flow-1,2026-12-26,129ed5b,power,-,-,-,-,-,-,-
 route-7,2026-12-26,3286a1d,route,28.2,0.0,-1.6,0,0,-,121775
 eco-clock-1,2026-12-26,4dd478c,eco (first part on route-7),28.6,0.0,4.1,-,-,-,-
 correlation-3,2026-12-26,3286a1d,route (estimate against extraction on route-7),28.2,0.0,-,0,-,-,-
-release-1.1,2026-12-26,31b1536,signoff,30.8,0.0,-4.2,0,0,15325.1,122001
-eco-5,2026-12-26,cc0539f,eco (second part on release-1.1),30.8,0.0,6.0,-,0,-,-
+release-1.1a,2026-12-26,31b1536,signoff,30.8,0.0,-4.2,0,0,15325.1,122001
+eco-5,2026-12-26,cc0539f,eco (second part on release-1.1a),30.8,0.0,6.0,-,0,-,-

@@ -1,5 +1,5 @@
-Release run 1.1 (release-1.1)
-=============================
+First release run of 1.1 (release-1.1a)
+=======================================
 
 ``make signoff`` on a fresh clone of commit 31b1536 with an empty ``build/`` (a link to an empty folder under ``/var/cache``), 8 threads for the flow, 6 cores for the sign-off command and two lanes of the project's checks at up to 4 threads each. The run started at 17:56. It ended at 22:11 (4 h 15 min): the layout took 3 h 19 min and the command 56 minutes beside the project's checks, whose lanes ended last. Later commits change documents and run records only, so the run holds for them too.
 
@@ -105,7 +105,7 @@ Main figures
 
    * - Figure
      - release-1.0
-     - release-1.1 (this run)
+     - release-1.1a (this run)
      - Target of release 1.1
    * - setup, func SS
      - +17.0 ps
@@ -151,7 +151,7 @@ Main figures
 Clock tree: insertion by group
 ------------------------------
 
-At SS in func on extracted wires (``scripts/check_clocks.tcl``), as earliest to latest (mean) in ps, written by ``scripts/clock_groups.py func slow``. Release-1.0's column is the same check of today run on release-1.0's final database (``/var/cache`` build of 2ee3c4a); release-1.1's is this run's ``clocks`` step.
+At SS in func on extracted wires (``scripts/check_clocks.tcl``), as earliest to latest (mean) in ps, written by ``scripts/clock_groups.py func slow``. Release-1.0's column is the same check of today run on release-1.0's final database (``/var/cache`` build of 2ee3c4a); release-1.1a's is this run's ``clocks`` step.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ At SS in func on extracted wires (``scripts/check_clocks.tcl``), as earliest to 
    * - Group
      - Pins
      - release-1.0
-     - release-1.1
+     - release-1.1a
    * - gen_engine[*]
      - 214
      - 365.0 to 395.7 (379.2)
@@ -323,4 +323,4 @@ The command printed the same kinds of note as in release-1.0: the DRC deck ran o
 Against the README
 ------------------
 
-Every release-1.1 figure in the README's table names this run or another run with its commit. This run is not signed off, so the README's status keeps release 1.0 as the signed-off release.
+Every release-1.1a figure in the README's table names this run or another run with its commit. This run is not signed off, so the README's status keeps release 1.0 as the signed-off release.
