@@ -7,6 +7,12 @@ several runs (each with its own --seed), places each clip on the die's grid of w
 prints the windows of each run, the new ones, the union and each run's markers.
 
 usage: drc_windows.py COLUMNS ROWS FOLDER...
+       drc_windows.py --plan COLUMNS ROWS FOLDER...
+
+With --plan the folders are runs that were stopped once their clips were written (the drc item
+writes every clip before the deck starts, and the draw of windows follows the seed and the die,
+not the layout). It then prints, greedily, the folders whose draws cover the union of all of
+them, the first folder always first, so that full runs are made only with the seeds chosen.
 """
 
 import glob
@@ -72,19 +78,45 @@ def markers_of(folder):
     return drc["status"], figures["drc_violations"]["value"]
 
 
+def windows_of(folder, columns, rows):
+    clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if not clips:
+        fail(f"{folder} holds no drc/window*.gds")
+    windows = {window_of(path, columns, rows) for path in clips}
+    if len(windows) != len(clips):
+        fail(f"{folder}: {len(clips)} clips fall on {len(windows)} windows")
+    return windows
+
+
+def plan(columns, rows, folders):
+    draws = {folder: windows_of(folder, columns, rows) for folder in folders}
+    union = set().union(*draws.values())
+    chosen = [folders[0]]
+    covered = set(draws[folders[0]])
+    print(f"drc_windows: plan {folders[0]}: {len(covered)} windows, {len(covered)} of {columns * rows} covered")
+    while covered != union:
+        best = max(folders, key=lambda folder: (len(draws[folder] - covered), -folders.index(folder)))
+        new = draws[best] - covered
+        covered |= new
+        chosen.append(best)
+        print(f"drc_windows: plan {best}: {len(new)} new, {len(covered)} of {columns * rows} covered")
+    print(f"drc_windows: plan of {len(chosen)} runs covers {len(covered)} of {columns * rows} windows "
+          f"({100.0 * len(covered) / (columns * rows):.1f}%), the union of {len(folders)} draws")
+
+
 def main():
+    if len(sys.argv) >= 2 and sys.argv[1] == "--plan":
+        if len(sys.argv) < 5:
+            fail("usage: drc_windows.py --plan COLUMNS ROWS FOLDER...")
+        plan(int(sys.argv[2]), int(sys.argv[3]), sys.argv[4:])
+        return
     if len(sys.argv) < 4:
         fail("usage: drc_windows.py COLUMNS ROWS FOLDER...")
     columns = int(sys.argv[1])
     rows = int(sys.argv[2])
     covered = set()
     for folder in sys.argv[3:]:
-        clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
-        if not clips:
-            fail(f"{folder} holds no drc/window*.gds")
-        windows = {window_of(path, columns, rows) for path in clips}
-        if len(windows) != len(clips):
-            fail(f"{folder}: {len(clips)} clips fall on {len(windows)} windows")
+        windows = windows_of(folder, columns, rows)
         status, markers = markers_of(folder)
         new = windows - covered
         covered |= windows
