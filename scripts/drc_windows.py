@@ -10,9 +10,11 @@ usage: drc_windows.py COLUMNS ROWS FOLDER...
        drc_windows.py --plan COLUMNS ROWS FOLDER...
 
 With --plan the folders are runs that were stopped once their clips were written (the drc item
-writes every clip before the deck starts, and the draw of windows follows the seed and the die,
-not the layout). It then prints, greedily, the folders whose draws cover the union of all of
-them, the first folder always first, so that full runs are made only with the seeds chosen.
+writes every clip before the deck runs on them). It prints, greedily, the folders whose draws
+cover the union of all of them, the first folder always first, so that full runs are made only
+with the seeds chosen. The draw follows the layout as well as the seed: draws read on a stand-in
+of the same die differed from those on the routed layout, so the stopped runs must read the
+layout that the full runs will check.
 """
 
 import glob
@@ -23,8 +25,11 @@ import sys
 import klayout.db as db
 
 # the clip holds the shapes around its window, some of them whole, and the die outline (235/0),
-# which spans the whole die in every clip; the window is the grid cell of the median centre of
-# the clip's short shapes, which long stripes and cells at its edges do not move
+# which spans the whole die in every clip; the window is the grid cell of the middle of the span
+# of the clip's short shapes, which long stripes do not widen and whole shapes at its edges move
+# by less than half a window. The median centre of those shapes, used before, fell into the
+# next window where a window's shapes crowd at one edge (two clips of one draw then fell on one
+# window).
 OUTLINE_LAYER = (235, 0)
 SHORT = 5.0
 
@@ -54,10 +59,10 @@ def window_of(path, columns, rows):
                 ys.append(box.center().y)
     if not xs:
         fail(f"{path} holds no short shape")
-    xs.sort()
-    ys.sort()
-    column = int((xs[len(xs) // 2] - outline.left) // (outline.width() / columns))
-    row = int((ys[len(ys) // 2] - outline.bottom) // (outline.height() / rows))
+    middle_x = (min(xs) + max(xs)) / 2.0
+    middle_y = (min(ys) + max(ys)) / 2.0
+    column = int((middle_x - outline.left) // (outline.width() / columns))
+    row = int((middle_y - outline.bottom) // (outline.height() / rows))
     if not (0 <= column < columns and 0 <= row < rows):
         fail(f"{path} lies outside the die")
     return column, row
