@@ -183,27 +183,27 @@ Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree,
      - high
      - Extraction took release-1.0's hold from +17.3 ps (SS) and +8.3 ps (FF) at global route to -13.2 and -7.7 ps, and a hold margin of 25 ps asked for a buffer on 11,454 endpoints (route-4). A power step at the routing stage that mends hold only to 6 ps, sizes drivers toward their slew limits and makes the RVT swaps that the ECO uses for hold would send thousands of endpoints to an ECO built for a few hundred.
      - The routing stage keeps its margins of 25 ps setup, 15 ps hold and 20% on slew and load. Fewer hold buffers come from the balanced tree alone. Threshold recovery is done only in the ECO, on extracted parasitics.
-     - The routing stage's margins and repair counts in route-7 and release-1.1a, where the hold buffers came to 3,325 and 2,928 against release-1.0's 965 (the same added area), and the ECO's hold and limit counts in release-1.1a: 7 threshold swaps for hold and 31 buffers, no pin near a limit.
+     - The routing stage's margins and repair counts in route-7, release-1.1a and release-1.1, where the hold buffers came to 3,325, 2,928 and 2,928 against release-1.0's 965 (the same added area), and the ECO's hold and limit counts in release-1.1: 6 threshold swaps for hold and 55 buffers, no pin near a limit. Hold at FF came to +5.7 ps in release-1.1, short of the 6 ps kept by 0.3 ps (README, Open items).
    * - P2
      - high
      - The estimate was 24.6 ps optimistic on average and 57.3 ps at the 90th percentile on route-6's worst paths. The ECO swapped only while setup was below 0 ps, to a 10 ps margin, so a result between 0 and +17 ps would ship unchanged and release-1.0's +17.0 ps would be lost.
      - No sizing down at the routing stage beyond what its margins allow. The ECO's threshold swaps aim at +25 ps of setup at SS, which covers the 5 ps that the detailed router varies between builds, and threshold recovery keeps that target.
-     - The ECO's log and the release run's setup at SS: +30.8 ps in release-1.1a (not signed off for other items), against release-1.0's +17.0 ps.
+     - The ECO's log and the release run's setup at SS: +30.7 ps in release-1.1 (+30.8 ps in release-1.1a), against release-1.0's +17.0 ps.
    * - P3
      - medium
      - Skew reads the same on placement parasitics and on extracted wires, so the skew on the worst path costs it in both and opens no gap between them. The gap of 76 ps between the routing stage's figure (+11.4 ps) and extraction (-64.8 ps) in route-6 comes from the estimate of the channel wires and from judging the repaired design on an incremental global route.
      - The estimate's capacitance is raised by layer, from extraction of release-1.0 (correlation-2). The repaired design is routed globally again from the start and judged on that route, whose guides the detailed router follows.
-     - correlation-2, correlation-3, route-7 and release-1.1a. In route-7 the detailed route read +28.2 ps at SS before the ECO, 18.0 ps above the route that the router followed and 121.9 ps above the last full global route, whose misses lay on nets that it alone detoured; in release-1.1a +24.7 ps, 30.1 and 90.8 ps above them. The estimate is now pessimistic, and the 25 ps target is missed on that side.
+     - correlation-2, correlation-3, route-7, release-1.1a and release-1.1. In route-7 the detailed route read +28.2 ps at SS before the ECO, 18.0 ps above the route that the router followed and 121.9 ps above the last full global route, whose misses lay on nets that it alone detoured; in release-1.1a +24.7 ps, 30.1 and 90.8 ps above them; in release-1.1 +26.7 ps, 32.1 and 92.8 ps. The estimate is now pessimistic, and the 25 ps target is missed on that side.
    * - P4
      - medium
      - A saving of 4.1 mW outside the SRAMs has three small sources (1.24 mW of leakage, hold buffers that must partly stay, sizing down on a thin setup budget), while padding buffers add to the 13.4 mW of the clock network, and each attempt costs a sign-off run of over four hours.
      - A clock gate for each SRAM, since the kit's model charges the SRAM's clock-pin energy on every edge whatever ``ce``. The saving is measured first from each SRAM's ``ce`` duty on the workload, and power is read in the flow on the routed database. The clock network is held at 13.4 mW and the logic without the SRAMs at 41.2 mW.
-     - sram-duty-1, the flow's power report by group (``make power``), and the sign-off command's power figure: 78.07 mW in all, 40.96 mW without the SRAMs and 13.33 mW in the clock network in release-1.1a.
+     - sram-duty-1, the flow's power report by group (``make power``), and the sign-off command's power figure: 78.08 mW in all, 40.97 mW without the SRAMs and 13.34 mW in the clock network in release-1.1 (78.07, 40.96 and 13.33 mW in release-1.1a).
    * - P5
      - medium
      - Padding delays early branches, so the mean insertion rises above release-1.0's 356.1 ps at SS and 210.3 ps at FF. A parent that clocks its registers one insertion delay after the pin loses the growth on every output and on input hold. The notes also leave the parent 1.38% of IR drop beside the block's 1.62%.
      - The integration notes give the new insertion at each corner and its change from release-1.0. IR drop stays at most 1.62%, or the notes give the block's new share.
-     - The views' read-back and the integration notes (Port timing, Power): in release-1.1a the ``clk`` insertion rose by 57.0 ps at SS and 41.1 ps at FF, and the IR drop was 1.38%.
+     - The views' read-back and the integration notes (Port timing, Power): in release-1.1 the ``clk`` insertion rose by 56.9 ps at SS and 41.2 ps at FF, and the IR drop was 1.38%.
    * - P6
      - medium
      - The SRAM's ``ce`` is now timed to the clock gate, whose clock pin arrives one gate delay before the macro's, and a gate placed away from its macro puts a long gated clock wire on the macro pin. Before the first reset edge the gate's enable is unknown, so the macro's clock is unknown in the four-state simulation.

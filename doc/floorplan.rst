@@ -254,7 +254,7 @@ Routing
 
 Signals route on M2 to M7, and the clock tree on M4 to M7. M1 carries the cells' pins and rails only. The flow sets these in ``flow/setup.tcl``, and the check reads them back from the database. Global routing derates every layer from M2 to M7 by 0.1 in place of the platform's 0.25, which left 209 overflows at the pin walls of the window SRAMs (route_global).
 
-The routing stage repairs on global-route parasitics before the detailed route. Extraction of release-1.0 gave the long wires in the channel and the aligners' buses 20% to 60% more capacitance per micron than the platform's table, since they run beside each other over their whole length, while their resistance agreed (correlation-2). The estimate therefore keeps the platform's resistance and raises the capacitance of M3 to M7 by 1.30, 1.20, 1.35, 1.30 and 1.55. On release-1.0's 100 worst extracted endpoints this put the estimate of the stage's own route between 20.5 ps below and 10.7 ps above extraction (10% to 90%), with a mean of 4.8 ps below. The release-1.0 factors (resistance 1.15, capacitance 1.05 on every layer) left it 64.0 ps above on average. After each repair the design is routed globally again from the start and judged on that route, twice at most, and where that route still misses the margins the repair runs once more on it. The detailed router follows the route that the stage ends with, and the stage stops before the detailed route when that route misses hold, or misses setup at SS by more than 10 ps or by more than 50 ps in all. On route-7 the estimate read 10.2 ps pessimistic on the 100 worst extracted endpoints (correlation-3), and in release-1.1a the last repair left -5.4 ps on one endpoint, which extraction read as +24.7 ps. The repair keeps margins for what is left:
+The routing stage repairs on global-route parasitics before the detailed route. Extraction of release-1.0 gave the long wires in the channel and the aligners' buses 20% to 60% more capacitance per micron than the platform's table, since they run beside each other over their whole length, while their resistance agreed (correlation-2). The estimate therefore keeps the platform's resistance and raises the capacitance of M3 to M7 by 1.30, 1.20, 1.35, 1.30 and 1.55. On release-1.0's 100 worst extracted endpoints this put the estimate of the stage's own route between 20.5 ps below and 10.7 ps above extraction (10% to 90%), with a mean of 4.8 ps below. The release-1.0 factors (resistance 1.15, capacitance 1.05 on every layer) left it 64.0 ps above on average. After each repair the design is routed globally again from the start and judged on that route, twice at most, and where that route still misses the margins the repair runs once more on it. The detailed router follows the route that the stage ends with, and the stage stops before the detailed route when that route misses hold, or misses setup at SS by more than 10 ps or by more than 50 ps in all. On route-7 the estimate read 10.2 ps pessimistic on the 100 worst extracted endpoints (correlation-3), and in release-1.1a and release-1.1 the last repair left -5.4 ps on one endpoint, which extraction read as +24.7 and +26.7 ps. The repair keeps margins for what is left:
 
 .. list-table::
    :header-rows: 1

@@ -42,3 +42,5 @@ eco-clock-1,2026-12-26,4dd478c,eco (first part on route-7),28.6,0.0,4.1,-,-,-,-
 correlation-3,2026-12-26,3286a1d,route (estimate against extraction on route-7),28.2,0.0,-,0,-,-,-
 release-1.1a,2026-12-26,31b1536,signoff,30.8,0.0,-4.2,0,0,15325.1,122001
 eco-5,2026-12-26,cc0539f,eco (second part on release-1.1a),30.8,0.0,6.0,-,0,-,-
+release-1.1,2026-12-27,9f7ae13,signoff,30.7,0.0,5.7,0,0,15326.8,122025
+drc-seeds-1,2026-12-27,9f7ae13,drc (further seeds on release-1.1),-,-,-,-,0,-,-

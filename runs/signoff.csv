@@ -1,15 +1,15 @@
 name,figure,value
 tmr,bench_cycles_per_cu,288
-tmr,cell_area_um2,15683.3
+tmr,cell_area_um2,15326.8
 tmr,core_area_um2,50654.4
 tmr,die_area_um2,52617.7
-tmr,excepted_endpoints,852
+tmr,excepted_endpoints,37431
 tmr,exceptions,14
-tmr,hold_slack_ns,0.007413
-tmr,max_delays_ns,0.941
+tmr,hold_slack_ns,0.005685
+tmr,max_delays_ns,10.941
 tmr,period_ns,0.941
-tmr,power_mw,95.5221
-tmr,setup_slack_ns,0.016981
-tmr,synth_cells,113082
-tmr,timed_endpoints,52296
-tmr,wire_length_um,887206
+tmr,power_mw,78.0798
+tmr,setup_slack_ns,0.030675
+tmr,synth_cells,107866
+tmr,timed_endpoints,64507
+tmr,wire_length_um,877626

@@ -1,0 +1,59 @@
+DRC of the release-1.1 layout with further seeds (drc-seeds-1)
+===============================================================
+
+The sign-off command's drc check runs the flow's KLayout deck on a sample of the die's 23 x 24 windows: 111 of 552, a fifth, drawn by its seed. This record gives the further runs of that check on the final layout of release-1.1 (commit 9f7ae13, GDS md5 72e9f6db5d045466d6c2db47fe0e77cd), each with another ``--seed``, and the share of the die that they covered together.
+
+Runs
+----
+
+Each run is the command's drc check alone, on a checkout of commit 9f7ae13 whose ``build/flow`` held copies of release-1.1's ``6_final.gds``, ``6_final.odb`` and ``1_synth.v``::
+
+    signoff run signoff/tmr.toml --only drc --seed SEED -j CORES --out FOLDER/seedSEED
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Cores
+     - Time
+     - Peak memory
+     - Result
+     - Windows
+   * - 117
+     - 3
+     - 1,853 s
+     - 4.9 GB
+     - PASS, 3 of 3 items, 0 markers
+     - 111
+   * - 205
+     - 2
+     - 2,805 s
+     - 4.9 GB
+     - PASS, 3 of 3 items, 0 markers
+     - 111
+   * - 58
+     - 3
+     - 2,040 s
+     - 4.9 GB
+     - PASS, 3 of 3 items, 0 markers
+     - 111
+   * - 2
+     - 4
+     - 1,475 s
+     - 4.9 GB
+     - PASS, 3 of 3 items, 0 markers
+     - 111
+
+With the release run's own 111 windows, the five runs covered 283 of the 552 windows (51.3%), as ``scripts/drc_windows.py --plan 23 24`` counted them over the five draws (with seed 2's draw read from its stopped run, which the full run repeats on the same layout). Every run, the release run's own among them, found 0 markers outside the 15 stock rules.
+
+Choice of seeds
+---------------
+
+The first three seeds (117, 205 and 58) were chosen from draws read on a stand-in layout: the drc check was started for seeds 1 to 250 on a checkout whose ``6_final.odb`` was the release run's power-grid database and whose ``6_final.gds`` held small squares on one layer over the die, and each run was stopped once its clips were written, since the check writes every clip before its deck runs. ``scripts/drc_windows.py --plan`` chose 13 seeds that covered all 552 windows of those draws. On the routed layout the same seeds drew other windows: seed 117 shared 70 of its 111 windows with its stand-in draw, and seed 205 61. The draw follows the layout as well as the seed, and the windows that the routed layout's draws never held lie mostly over the SRAMs, so the stand-in's plan was dropped. Further seeds were then chosen from draws read in the same way on the routed layout itself (about four minutes and 5 GB a draw, as the check reads the whole GDS before it cuts the clips).
+
+The draws favour windows full of shapes: in 35 draws read on the routed layout, the logic's windows came up again and again, while windows inside the SRAMs' outlines and at the die's edges came up seldom or never, and the 35 draws together held 408 windows. So further seeds cannot reach every window in reasonable time; the windows over the SRAMs, which hold only the grid and the wires above the black boxes, are the largest share of what is left. The runs took 25 to 47 minutes each at 2 to 4 cores beside the release run's checks.
+
+What was not checked
+--------------------
+
+The other 269 windows of the release-1.1 layout were not checked by the deck. The SRAMs are black boxes in every run. The markers of the 15 stock rules were not judged.

@@ -4,48 +4,50 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of release 1.0 (release-1.0, commit 2ee3c4a): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
+The picture shows the routed block of release 1.1 (release-1.1, commit 9f7ae13): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: release 1.0 signed off; release 1.1 built and run, not signed off.** Release 1.0 is the release run release-1.0, `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, with every project check and self-test passing. It is rebuilt by checking out 2ee3c4a and running `make signoff`. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. Its release run, release-1.1a (`make signoff` from an empty `build/` on a fresh clone of 31b1536), met every power and clock target and gave SIGNOFF FAIL on two items: hold of `scan_en` at three SE pins in the shift mode at SS (-4.2 ps), which the ECO had left because it read the functional setup at those pins, and the core reset's crossing, which the list named for the functional mode only while the shift SDC now leaves `scan_en` free. Both are mended in the flow and the crossing list (d4211fb, cc0539f). With them, the ECO's second part re-run on the release layout passes the command's slack and crossings items, with shift hold at SS at +22.6 ps (eco-5). A new release run is needed before release 1.1 is signed off.
+**Status: release 1.1 signed off.** Release 1.1 is the release run release-1.1 (runs/release-1.1.rst), `make signoff` from an empty `build/` on a fresh clone of commit 9f7ae13, which ended with SIGNOFF PASS from the sign-off command, 27 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. It met its power, clock, setup and IR targets; two targets of its plan are missed and listed below with their figures: hold at FF is +5.7 ps against the 6 ps kept for the chip's flat timing, and the routing stage's estimate lies more than 25 ps from the detailed route. The first release run of 1.1 (release-1.1a, commit 31b1536) failed two items of the command, which commits d4211fb and cc0539f mended.
 
-The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them, the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.0); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only, and 85 of 40,203 compare points of release-1.0 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
+Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13, or any later commit, and running `make signoff`.
+
+The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them: the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.1), and further seeds on the release-1.1 layout raised that to 283 of 552 windows (51.3%) (drc-seeds-1); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only and without the `scan_out` ports, and 86 of 40,212 compare points of release-1.1 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
 ## Targets and results
 
-The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.rst, commit 2ee3c4a) unless a row names another run. The release 1.1 column comes from the release run release-1.1a (runs/release-1.1a.rst, commit 31b1536), which was not signed off (below), unless a row names another run.
+The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.rst, commit 2ee3c4a) unless a row names another run. The release 1.1 column comes from the release run release-1.1 (runs/release-1.1.rst, commit 9f7ae13) unless a row names another run.
 
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +17.0 ps (func, SS), +150.9 (TT), +206.0 (FF); +301.8 ps (shift, SS). A second `make signoff` of commit 129ed5b, on another machine of the same kind, read +12.1 ps at SS: the detailed router varies between builds, so a rebuild's setup varies by about 5 ps | +30.8 ps (func, SS), +139.0 (TT), +182.9 (FF); +215.2 ps (shift, SS) (release-1.1a, 31b1536) |
-| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | func +22.6 ps at SS, +16.5 at TT, +6.0 at FF; shift -4.2 ps at SS on 3 SE pins of `scan_en`, +7.6 at TT, +6.0 at FF (release-1.1a, 31b1536): missed at SS in shift, see the open items |
-| `scan_en` in shift mode | 40% input budget, hold at every corner | not timed; on its layout with `scan_en` timed, setup +2,386.1 ps and hold -6.2 ps at SS on 16 SE pins (scan-en-1) | timed to every SE pin: hold -4.2 ps at SS on 3 SE pins; setup inside the shift mode's worst of +215.2 ps (release-1.1a, 31b1536) |
-| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode (release-1.0 steps) | +148.0, +69.5 and +197.5 ps, no exception in either mode (release-1.1a steps, 31b1536) |
-| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF) | 30.0 ps (36.3 at SS, 27.7 at FF) (release-1.1a, 31b1536) |
-| data slew and load | Liberty's limits | no pin over its limit at any corner in either mode | no pin over its limit at any corner in either mode (release-1.1a, 31b1536) |
-| `clk` skew over every clock pin at SS, extracted | ≤ 60 ps (release 1.1) | 100.8 ps (320.2 to 421.0), 94.8 ps by the sign-off command | 54.2 ps (422.4 to 476.6) by `scripts/check_clocks.tcl`, 52.8 ps by the sign-off command (release-1.1a, 31b1536); 39.6 ps on placement parasitics at the clock stage, 61.3 ps extracted before the ECO's swaps |
-| setup at SS, func, detailed route before the ECO, against the routing stage's full global route | within 25 ps (release 1.1) | -64.8 against +11.4 ps on the incremental route (route-6) | +24.7 ps extracted, against -5.4 ps on the route that the router followed (30.1 ps apart) and -66.1 ps on the last full global route (90.8 ps apart): missed, on the pessimistic side (release-1.1a, 31b1536); route-7: 18.0 and 121.9 ps apart |
-| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 (bench) | 288 (bench, release-1.1a, 31b1536) |
-| step latency | ≤ 10 cycles | 10 on every step of every run (release-1.0 steps) | 10 (release-1.1a steps, 31b1536) |
+| core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +17.0 ps (func, SS), +150.9 (TT), +206.0 (FF); +301.8 ps (shift, SS). A second `make signoff` of commit 129ed5b, on another machine of the same kind, read +12.1 ps at SS: the detailed router varies between builds, so a rebuild's setup varies by about 5 ps | +30.7 ps (func, SS), +139.2 (TT), +184.7 (FF); +217.2 ps (shift, SS) (release-1.1, 9f7ae13). The first release run of 1.1 read +30.8 ps at SS (release-1.1a) |
+| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | +22.4 ps at SS, +16.3 at TT, +5.7 at FF, the same in both modes, with `scan_en` timed in the shift mode (release-1.1, 9f7ae13): the 6 ps kept is missed by 0.3 ps at FF, see the open items |
+| `scan_en` in shift mode | 40% input budget, hold at every corner | not timed; on its layout with `scan_en` timed, setup +2,386.1 ps and hold -6.2 ps at SS on 16 SE pins (scan-en-1) | timed to every SE pin and signed off: hold inside the shift mode's worst of +22.4 ps at SS, +16.3 at TT and +5.7 at FF; setup inside the shift mode's worst of +217.2 ps at SS (release-1.1, 9f7ae13) |
+| engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode (release-1.0 steps) | +148.6, +68.4 and +197.8 ps, no exception in either mode (release-1.1 steps, 9f7ae13) |
+| clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF) | 31.0 ps (37.3 at SS, 28.8 at FF) (release-1.1, 9f7ae13) |
+| data slew and load | Liberty's limits | no pin over its limit at any corner in either mode | no pin over its limit at any corner in either mode (release-1.1, 9f7ae13) |
+| `clk` skew over every clock pin at SS, extracted | ≤ 60 ps (release 1.1) | 100.8 ps (320.2 to 421.0), 94.8 ps by the sign-off command | 50.4 ps (422.3 to 472.7) by `scripts/check_clocks.tcl`, 49.1 ps by the sign-off command (release-1.1, 9f7ae13); 39.6 ps on placement parasitics at the clock stage, 61.2 ps extracted before the ECO's swaps of tree cells |
+| setup at SS, func, detailed route before the ECO, against the routing stage's full global route | within 25 ps (release 1.1) | -64.8 against +11.4 ps on the incremental route (route-6) | +26.7 ps extracted, against -5.4 ps on the route that the router followed (32.1 ps apart) and -66.1 ps on the last full global route (92.8 ps apart): missed, on the pessimistic side (release-1.1, 9f7ae13); release-1.1a: 30.1 and 90.8 ps apart; route-7: 18.0 and 121.9 ps |
+| throughput on the mixed workload | ≤ 320 cycles per 16x16 CU | 288 (bench) | 288 (bench, release-1.1, 9f7ae13) |
+| step latency | ≤ 10 cycles | 10 on every step of every run (release-1.0 steps) | 10 on every step of every run (release-1.1 steps, 9f7ae13) |
 | outline | near square, ≤ 1.25:1 | die 227.66 x 231.12 um (52,618 um²), 1.015, frozen | unchanged |
-| utilization | 54% at the start | 53.7% at the floorplan (place-11), 59.0% routed (fill left out) | 52.7% at the floorplan, 58.3% routed (fill left out) (release-1.1a, 31b1536) |
-| SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) (release-1.0 steps) | 1.2% (1,509 of 122,001) (release-1.1a steps, 31b1536) |
-| cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | 107,866 synthesized, 122,001 placed and routed (release-1.1a, 31b1536) |
-| routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | 877,627 um, nothing above M7, 0 router markers (release-1.1a, 31b1536) |
-| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on (release-1.1a, 31b1536); LVS clean by tracing, as in release 1.0 |
-| power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | 78.07 mW, SRAMs 37.11 mW, clock network 13.33 mW, 40.96 mW without the SRAMs (release-1.1a, 31b1536, estimate); the SRAM saving rests on the kit's SRAM power model |
-| static IR drop | ≤ 3%, ≤ 1.62% in release 1.1 or a new share in the notes | 1.62% (11.3 mV), 55 source points a rail on M9 | 1.38% (9.66 mV), 55 source points a rail on M9 (release-1.1a, 31b1536) |
-| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | 1,461 to 1,464 on `clk`, 483 on `hclk` (release-1.1a, 31b1536) |
-| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (release-1.1a, 31b1536) |
-| coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (release-1.1a, 31b1536) |
+| utilization | 54% at the start | 53.7% at the floorplan (place-11), 59.0% routed (fill left out) | 52.7% at the floorplan, 58.3% routed (fill left out) (release-1.1, 9f7ae13) |
+| SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) (release-1.0 steps) | 1.2% (1,517 of 122,025) (release-1.1 steps, 9f7ae13) |
+| cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | 107,866 synthesized, 122,025 placed and routed (release-1.1, 9f7ae13) |
+| routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | 877,626 um, nothing above M7, 0 router markers (release-1.1, 9f7ae13) |
+| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | 0 markers outside the stock rules in the 111 of 552 windows that the command's deck ran on (release-1.1, 9f7ae13), and in 283 of 552 (51.3%) windows in all with further seeds (drc-seeds-1); LVS clean by tracing, as in release 1.0 |
+| power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | 78.08 mW, SRAMs 37.11 mW, clock network 13.34 mW, 40.97 mW without the SRAMs (release-1.1, 9f7ae13), estimate; the SRAM saving rests on the kit's SRAM power model |
+| static IR drop | ≤ 3%, ≤ 1.62% in release 1.1 or a new share in the notes | 1.62% (11.3 mV), 55 source points a rail on M9 | 1.38% (9.66 mV), 55 source points a rail on M9 (release-1.1, 9f7ae13) |
+| scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.1 steps) (release-1.1, 9f7ae13) |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (release-1.1, 9f7ae13) |
+| coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (release-1.1, 9f7ae13) |
 | CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 542 s on a fresh clone with an empty HOME, 13 of 13 steps (e5b0fa8) |
 
 ## Open items of release 1.1
 
-- Release 1.1 is not signed off. Its release run (release-1.1a, 31b1536) failed the sign-off command's slack item (shift hold at SS, -4.2 ps at three SE pins of `scan_en`) and crossings item (the core reset unlisted in the shift mode). Both are mended in later commits (d4211fb, cc0539f). With them, the ECO's second part re-run on the release layout passes the command's slack and crossings items, with shift hold at SS at +22.6 ps (eco-5). A new release run from a clean clone must decide it.
-- The correlation target of the routing stage is missed on the pessimistic side: the detailed route read +24.7 ps at SS before the ECO, 30.1 ps above the route that the router followed and 90.8 ps above the last full global route (release-1.1a; route-7: 18.0 and 121.9 ps). Three layouts have been measured (release-1.0, route-7, release-1.1a; correlation-2 and correlation-3). The full global route takes detours that the router does not, so it is not the better judge (correlation-2).
-- DRC covered only the 111 windows that the command's own seed drew on the release-1.1a layout (20% of 552). Further seeds take about 14 minutes each at 6 cores and could not run beside the release run's checks in this session.
-- The routing stage added 2,928 hold buffers in release-1.1a (3,325 in route-7) against 965 in release-1.0. Its first hold repair found about as many endpoints as release-1.0's and added the same area, 0.7% of the cells' area, in about three times as many buffers. Why it chose smaller buffers has not been traced.
-- The clock-tree stage balances on the placement estimate, which the routed wires do not follow branch by branch (eco-clock-1); the ECO's threshold swaps of tree cells close the gap on extracted wires (61.3 to 53.2 ps in release-1.1a).
+- Hold at FF is +5.7 ps in both modes (release-1.1), against the 6 ps that the release plan keeps for the chip's flat timing; the specification's bar of 0 is met. The worst endpoint is the template SRAM's address pin `addr_in[2]`, whose timing view is typical only. The ECO's own reading after its buffers was +6.1 ps at FF on estimated parasitics for the changed nets; release-1.1a read +6.0 ps. What took the last 0.4 ps was not traced. A parent that times the block flat should expect about 0.3 ps less hold margin than 6 ps on that path.
+- The correlation target of the routing stage is missed on the pessimistic side: the detailed route read +26.7 ps at SS before the ECO, 32.1 ps above the route that the router followed and 92.8 ps above the last full global route (release-1.1; release-1.1a: 30.1 and 90.8 ps; route-7: 18.0 and 121.9 ps). Three attempts: the route-6 factors (resistance 1.15, capacitance 1.05 on every layer), the per-layer capacitance table fitted on release-1.0's extraction and judged on route-7's full global route (correlation-3), and release 1.1's stage, which judges the repaired design on a full global route and then lets the router follow its own last route. The full global route takes detours that the router does not, so it is not the better judge (correlation-2).
+- DRC: the command's deck ran on 111 of the die's 552 windows in release-1.1. Further runs of the drc item with other seeds on the same layout raised the windows checked to 283 of 552 (51.3%) (drc-seeds-1), each with 0 markers outside the stock rules. The draws favour windows full of shapes: in 35 draws read on the routed layout, the logic's windows came up again and again, while windows inside the SRAMs' outlines and at the die's edges came up seldom or never, and the 35 draws together held 408 windows. So further seeds cannot reach every window in reasonable time; the windows over the SRAMs, which hold only the grid and the wires above the black boxes, are the largest share of what is left.
+- The routing stage added 2,928 hold buffers in release-1.1, as in release-1.1a (route-7: 3,325), against 965 in release-1.0. Its first hold repair found 2,558 endpoints, most of them scan inputs and SRAM write-data pins, and added 2,643 buffers, about one per endpoint (in release-1.1a's routed database every hold buffer was `BUFx2_ASAP7_75t_R`). Its log shows the worst hold at -4.7 ps and the total at -11.8 ps from its 70th to its 2,550th iteration of 2,610, while it buffered endpoints that lay inside the 15 ps margin; the violating endpoints were mended last. release-1.0's first repair served 2,723 endpoints with 965 buffers. Why the repair no longer shares buffers between endpoints has not been traced.
+- The clock-tree stage balances on the placement estimate, which the routed wires do not follow branch by branch (eco-clock-1); the ECO's threshold swaps of tree cells close the gap on extracted wires (61.2 to 48.4 ps on the ECO's reading in release-1.1, 50.4 ps by `scripts/check_clocks.tcl` after the finishing stage).
 
 ## Building and testing
 
@@ -61,7 +63,7 @@ The whole sign-off is
 
     make signoff
 
-It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check and the flow's power report, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` it took 4 h 10 min in release-1.0 on 8 threads: 3 h for the layout, most of it in the two detailed routes (about 43 GB of memory), and about an hour for the sign-off command beside the project's checks.
+It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check and the flow's power report, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` it took 5 h 22 min in release-1.1 on 8 threads (4 h 10 min in release-1.0): 4 h 6 min for the layout, most of it in the two detailed routes (about 43 GB of memory), and 77 minutes for the sign-off command beside the project's checks.
 
 Other targets:
 
