@@ -44,7 +44,16 @@ Each run is the command's drc check alone, on a checkout of commit 9f7ae13 whose
      - PASS, 3 of 3 items, 0 markers
      - 111
 
-With the release run's own 111 windows, the five runs covered 283 of the 552 windows (51.3%), as ``scripts/drc_windows.py --plan 23 24`` counted them over the five draws (with seed 2's draw read from its stopped run, which the full run repeats on the same layout). Every run, the release run's own among them, found 0 markers outside the 15 stock rules.
+``scripts/drc_windows.py 23 24`` on the folders of the runs, the release run's own first::
+
+    drc_windows: build/signoff/tmr: drc pass, 0 markers, 111 windows, 111 new, 111 of 552 covered
+    drc_windows: seed117: drc pass, 0 markers, 111 windows, 76 new, 187 of 552 covered
+    drc_windows: seed205: drc pass, 0 markers, 111 windows, 47 new, 234 of 552 covered
+    drc_windows: seed58: drc pass, 0 markers, 111 windows, 30 new, 264 of 552 covered
+    drc_windows: seed2: drc pass, 0 markers, 111 windows, 19 new, 283 of 552 covered
+    drc_windows: 283 of 552 windows covered (51.3%)
+
+Every run, the release run's own among them, found 0 markers outside the 15 stock rules.
 
 Choice of seeds
 ---------------
