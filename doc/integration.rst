@@ -307,7 +307,7 @@ The sign-off command prints a note wherever a check left something out or rests 
    * - Check
      - What it left out
    * - drc
-     - The deck ran on 111 of the die's 552 windows, drawn by the command's seed, so the "0 markers" of release-1.1 hold for those windows only. Further runs of the drc check with other seeds on the same layout raised the windows checked to 329 of 552 (59.6%) (drc-seeds-1), each with 0 markers outside the stock rules; the rest of the die was not checked. The SRAMs are black boxes taken as their LEF pins. 69,162 markers lie in 15 rules that stock blocks of the kit break too, and are not judged.
+     - The deck ran on 111 of the die's 552 windows, drawn by the command's seed, so the "0 markers" of release-1.1 hold for those windows only. Further runs of the drc check with other seeds on the same layout raised the windows checked to 355 of 552 (64.3%) (drc-seeds-1), each with 0 markers outside the stock rules; the rest of the die was not checked. The SRAMs are black boxes taken as their LEF pins. 69,162 markers lie in 15 rules that stock blocks of the kit break too, and are not judged.
    * - lvs
      - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins and no device was extracted, so the check shows connectivity only. The SRAMs are black boxes taken as their LEF pins.
    * - equiv, rtl

@@ -10,7 +10,7 @@ The picture shows the routed block of release 1.1 (release-1.1, commit 9f7ae13):
 
 Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13, or any later commit, and running `make signoff`.
 
-The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them: the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.1), and further seeds on the release-1.1 layout raised that to 329 of 552 windows (59.6%) (drc-seeds-1); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only and without the `scan_out` ports, and 86 of 40,212 compare points of release-1.1 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
+The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them: the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.1), and further seeds on the release-1.1 layout raised that to 355 of 552 windows (64.3%) (drc-seeds-1); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only and without the `scan_out` ports, and 86 of 40,212 compare points of release-1.1 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | SLVT share | ≤ 32% of cells | 1.3% (1,636 of 126,327) (release-1.0 steps) | 1.2% (1,517 of 122,025) (release-1.1 steps, 9f7ae13) |
 | cells | 100,000 planned, ≤ 150,000 synthesized | 113,082 synthesized, 126,327 placed and routed | 107,866 synthesized, 122,025 placed and routed (release-1.1, 9f7ae13) |
 | routing | signals on M1 to M7, no marker | 887,206 um, nothing above M7, 0 router markers | 877,626 um, nothing above M7, 0 router markers (release-1.1, 9f7ae13) |
-| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | 0 markers outside the stock rules in the 111 of 552 windows that the command's deck ran on (release-1.1, 9f7ae13), and in 329 of 552 (59.6%) windows in all with further seeds (drc-seeds-1); LVS clean by tracing, as in release 1.0 |
+| DRC, LVS | clean | 0 markers outside the stock rules in the 111 of 552 windows that the deck ran on; LVS clean by tracing metal and vias to the cells' pins (no device extracted), SRAMs as black boxes | 0 markers outside the stock rules in the 111 of 552 windows that the command's deck ran on (release-1.1, 9f7ae13), and in 355 of 552 (64.3%) windows in all with further seeds (drc-seeds-1); LVS clean by tracing, as in release 1.0 |
 | power on the workload | ≤ 85.9 mW in all, ≤ 41.2 mW without the SRAMs, ≤ 13.4 mW in the clock network (release 1.1) | 95.5 mW, SRAMs 54.3 mW, clock network 13.4 mW, 41.2 mW without the SRAMs (estimate) | 78.08 mW, SRAMs 37.11 mW, clock network 13.34 mW, 40.97 mW without the SRAMs (release-1.1, 9f7ae13), estimate; the SRAM saving rests on the kit's SRAM power model |
 | static IR drop | ≤ 3%, ≤ 1.62% in release 1.1 or a new share in the notes | 1.62% (11.3 mV), 55 source points a rail on M9 | 1.38% (9.66 mV), 55 source points a rail on M9 (release-1.1, 9f7ae13) |
 | scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.1 steps) (release-1.1, 9f7ae13) |
@@ -45,7 +45,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 - Hold at FF is +5.7 ps in both modes (release-1.1), against the 6 ps that the release plan keeps for the chip's flat timing; the specification's bar of 0 is met. The worst endpoint is the template SRAM's address pin `addr_in[2]`, whose timing view is typical only. The ECO's own reading after its buffers was +6.1 ps at FF on estimated parasitics for the changed nets; release-1.1a read +6.0 ps. What took the last 0.4 ps was not traced. A parent that times the block flat should expect about 0.3 ps less hold margin than 6 ps on that path.
 - The correlation target of the routing stage is missed on the pessimistic side: the detailed route read +26.7 ps at SS before the ECO, 32.1 ps above the route that the router followed and 92.8 ps above the last full global route (release-1.1; release-1.1a: 30.1 and 90.8 ps; route-7: 18.0 and 121.9 ps). Three attempts: the route-6 factors (resistance 1.15, capacitance 1.05 on every layer), the per-layer capacitance table fitted on release-1.0's extraction and judged on route-7's full global route (correlation-3), and release 1.1's stage, which judges the repaired design on a full global route and then lets the router follow its own last route. The full global route takes detours that the router does not, so it is not the better judge (correlation-2).
-- DRC: the command's deck ran on 111 of the die's 552 windows in release-1.1. Further runs of the drc item with other seeds on the same layout raised the windows checked to 329 of 552 (59.6%) (drc-seeds-1), each with 0 markers outside the stock rules. The draws favour windows full of shapes: in 35 draws read on the routed layout, the logic's windows came up again and again, while windows inside the SRAMs' outlines and at the die's edges came up seldom or never, and the 35 draws together held 408 windows. So further seeds cannot reach every window in reasonable time; the windows over the SRAMs, which hold only the grid and the wires above the black boxes, are the largest share of what is left.
+- DRC: the command's deck ran on 111 of the die's 552 windows in release-1.1. Further runs of the drc item with other seeds on the same layout raised the windows checked to 355 of 552 (64.3%) (drc-seeds-1), each with 0 markers outside the stock rules. The draws favour windows full of shapes: in 35 draws read on the routed layout, the logic's windows came up again and again, while windows inside the SRAMs' outlines and at the die's edges came up seldom or never, and the 35 draws together held 408 windows. So further seeds cannot reach every window in reasonable time; the windows over the SRAMs, which hold only the grid and the wires above the black boxes, are the largest share of what is left.
 - The routing stage added 2,928 hold buffers in release-1.1, as in release-1.1a (route-7: 3,325), against 965 in release-1.0. Its first hold repair found 2,558 endpoints, most of them scan inputs and SRAM write-data pins, and added 2,643 buffers, about one per endpoint (in release-1.1a's routed database every hold buffer was `BUFx2_ASAP7_75t_R`). Its log shows the worst hold at -4.7 ps and the total at -11.8 ps from its 70th to its 2,550th iteration of 2,610, while it buffered endpoints that lay inside the 15 ps margin; the violating endpoints were mended last. release-1.0's first repair served 2,723 endpoints with 965 buffers. Why the repair no longer shares buffers between endpoints has not been traced.
 - The clock-tree stage balances on the placement estimate, which the routed wires do not follow branch by branch (eco-clock-1); the ECO's threshold swaps of tree cells close the gap on extracted wires (61.2 to 48.4 ps on the ECO's reading in release-1.1, 50.4 ps by `scripts/check_clocks.tcl` after the finishing stage).
 
