@@ -236,7 +236,7 @@ The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs 
 
 ``scripts/drc_windows.py`` reads the window clips of one or more runs of the sign-off command's drc check, each with its own ``--seed``, places each clip on the die's grid of 23 x 24 windows by the middle of the span of its short shapes, and prints each run's markers, its windows, the new ones and the share of the die covered.
 
-With ``--plan`` it reads runs that were stopped as soon as their clips were written, since the drc check writes every clip before its deck starts, and chooses greedily, after the command's own draw, the seeds whose draws cover the union of the windows of all the runs read. The draw follows the layout as well as the seed: the draws of 250 seeds read on a stand-in of the same die (the floorplan database and a GDS of small shapes) shared only 61 to 70 of their 111 windows with the same seeds' draws on the release-1.1 layout (drc-seeds-1), so the stopped runs must read the layout that is to be checked. Full runs are then made only with the chosen seeds, and the script without ``--plan`` counts their coverage from their own clips and reports. It fails on a folder without clips, on two clips in one window, on a clip outside the die, and, without ``--plan``, on a folder without a drc figure in its report.
+With ``--plan`` it reads runs that were stopped as soon as their clips were written, since the drc check writes every clip before its deck starts, and chooses greedily, after the command's own draw, the seeds whose draws cover the union of the windows of all the runs read. The draw follows the layout as well as the seed: the draws of 250 seeds read on a stand-in of the same die (the power-grid database and a GDS of small shapes) shared only 61 to 70 of their 111 windows with the same seeds' draws on the release-1.1 layout (drc-seeds-1), so the stopped runs must read the layout that is to be checked. Full runs are then made only with the chosen seeds, and the script without ``--plan`` counts their coverage from their own clips and reports. It fails on a folder without clips, on two clips in one window, on a clip outside the die, and, without ``--plan``, on a folder without a drc figure in its report.
 
 Mutant survivors
 ----------------
