@@ -41,8 +41,15 @@ report_corners "eco cells: swapped"
 # reads port hold up to 6 ps lower than sign-off, since its budgets count from the register
 # nearest the mean of both corners together, so a port path may get a buffer that sign-off
 # would not ask for.
+# The endpoints are read here on the routing stage's extraction, before the changed nets are
+# routed again, and the new wires move the clock arrivals nearby: in release-1.1 the template
+# SRAM's addr_in[2] read 6.72 ps at the fast corner here and 5.68 ps on the final extraction,
+# as the SRAM's clock pin arrived 0.83 ps later and the launching register 0.18 ps earlier, with
+# the data path unchanged (eco-6). So hold is mended here to the target plus a guard of 1.5 ps,
+# the shift seen there and half as much again.
 set limit_share 0.9
 set hold_target 6.0
+set hold_guard 1.5
 set hold_buffer BUFx2_ASAP7_75t_R
 set split_buffer BUFx4f_ASAP7_75t_R
 
@@ -246,15 +253,15 @@ foreach item [near_limit max_capacitance $limit_share] {
     $value $limit [slack_text $least]] [halfway $net $loads]
 }
 
-# hold: a buffer in front of each endpoint under the target, at most three deep, only where the
+# hold: a buffer in front of each endpoint under the target and its guard, at most three deep, only where the
 # endpoint has 50 ps of setup slack at the slow corner, which a buffer of about 20 ps and its
 # wire leave positive
 proc hold_ends {} {
-  global hold_target
+  global hold_target hold_guard
   set ends [dict create]
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $hold_target] {
+        -endpoint_path_count 1 -slack_max [expr {$hold_target + $hold_guard}]] {
       set pin [get_property $path endpoint]
       set slack [get_property $path slack]
       set name [get_full_name $pin]
