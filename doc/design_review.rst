@@ -153,7 +153,7 @@ Findings at closure and hand-off
      - medium
      - Hold was mended only to zero. route-2 lost 5.4 ps of hold at FF from global route to extraction (eco-1), and a block's hold reads a few picoseconds worse in the chip's flat timing than it does alone.
      - The ECO stage mends hold on extracted parasitics to a target of +6 ps at SS and FF in both modes, by threshold swaps and then by a buffer in front of each endpoint that stays short. The routing stage repairs hold with a margin of 15 ps, which covers the 5.4 ps of route-2 and the 6 ps kept for the chip. The integration notes state the rule.
-     - Hold at SS and FF in both modes in the sign-off command's timing, with the ECO stage's hold target of 6 ps (``flow/eco.tcl`` and ``flow/eco_cells.tcl``). signoff-2 predates the rule. signoff-3, with threshold swaps only, read -0.157 ps at FF on one scan input. On the database of eco-4, with the hold buffers, hold passed at every corner in both modes, and release-1.0 reads +10.9, +9.6 and +7.4 ps at SS, TT and FF.
+     - Hold at SS and FF in both modes in the sign-off command's timing, with the ECO stage's hold target of 6 ps (``flow/eco.tcl`` and ``flow/eco_cells.tcl``). signoff-2 predates the rule. signoff-3, with threshold swaps only, read -0.157 ps at FF on one scan input. On the database of eco-4, with the hold buffers, hold passed at every corner in both modes, and release-1.0 reads +10.9, +9.6 and +7.4 ps at SS, TT and FF. release-1.1 read +5.7 ps at FF, 0.3 ps short of the 6 ps, on a path that the ECO had read at 6.72 ps before its changed nets were routed again; with the ECO's guard of 1.5 ps (commit b7e541a), eco-6 reads +8.2 ps at FF on the same routed database.
    * - C5
      - medium
      - In eco-1 and route-3 the worst extracted setup paths ran from the step controller's list mask registers over about 130 um to the row multiplexers in the channel. Copies of the mask registers with the same D input, clock and enable are merged by synthesis, and copies loaded in the same cycle only move the long wire onto the logic of the step loop's cycle 3.

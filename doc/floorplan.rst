@@ -274,4 +274,4 @@ The routing stage repairs on global-route parasitics before the detailed route. 
 
 The placement estimate does not carry the balance to the routed wires: route-7's tree spread over 78.3 ps extracted against 39.8 ps at this stage, with single nets of the window ingest's gated tree late and the compensation unit's gated branch early, and no uniform clock-wire resistance and capacitance fitted the extraction (eco-clock-1). The ECO stage therefore balances again on the routing stage's extraction, before any repair, by threshold swaps of tree cells, which share one layout and keep every wire (``flow/eco_clock.tcl``). Cells above the latest clock pin are tried one flavour faster and cells above the earliest one flavour slower, and a swap stays only where the spread of every ``clk`` clock pin at SS shrinks and no clock pin below it exceeds 55 ps of slew; the step stops at 45 ps. On route-7 it took the spread from 78.3 to 46.7 ps with 23 swaps.
 
-route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF. It makes threshold swaps first, and then puts a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, eco-4). Its threshold swaps for setup aim at +25 ps at SS, which keeps the signed-off setup at or above release-1.0's +17.0 ps with room for the 5 ps by which the detailed router varies between builds. After the hold swaps, LVT data cells with 60 ps of setup slack or more go back to RVT, in chunks of 1,000 cells, while the setup target and the hold target hold. On release-1.0's routed database this made 4,000 of 18,566 LVT data cells RVT. Threshold recovery is done only there, on extracted parasitics, where a swap keeps every wire.
+route-3 lost 14.2 ps of hold at SS from global route to extraction (correlation-1), more than the hold margin leaves above 6 ps. The ECO stage then mends hold on extracted parasitics, in both modes, to a target of 6 ps at SS and FF. It makes threshold swaps first, and then puts a buffer in front of each endpoint that the swaps leave short (``flow/eco_cells.tcl``, eco-4). The buffers go in front of every endpoint under 7.5 ps, the target and a guard of 1.5 ps, since the routing of the buffers' nets moves nearby clock arrivals by about a picosecond on the final extraction (eco-6). Its threshold swaps for setup aim at +25 ps at SS, which keeps the signed-off setup at or above release-1.0's +17.0 ps with room for the 5 ps by which the detailed router varies between builds. After the hold swaps, LVT data cells with 60 ps of setup slack or more go back to RVT, in chunks of 1,000 cells, while the setup target and the hold target hold. On release-1.0's routed database this made 4,000 of 18,566 LVT data cells RVT. Threshold recovery is done only there, on extracted parasitics, where a swap keeps every wire.

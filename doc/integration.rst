@@ -5,7 +5,7 @@ KARAWANKS-TMR is delivered as one flat ASAP7 hard macro, ``tmr``, of 227.664 by 
 
 The block is signed off as release 1.1. The release run (release-1.1) built it from an empty build folder on a fresh clone of commit 9f7ae13, and the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF, with ``scan_en`` timed in the shift mode and every project check passing. The figures below and the hand-off views come from that run's layout unless they name another run. Release 1.0 (release-1.0, commit 2ee3c4a) is the block without the SRAM clock gates; its figures are given where a parent balanced to it must change.
 
-Setup has +30.7 ps at SS in the functional mode and hold has at least +5.7 ps at every corner in both modes (+22.4 ps at SS, +16.3 ps at TT and +5.7 ps at FF). The 6 ps that the block means to keep for the chip's flat timing (Hold margin) is thus short by 0.3 ps at FF, on one path into the template SRAM. The clock-pin slew is within its 60 ps at every corner (worst 37.3 ps at SS, 31.0 ps at TT and 28.8 ps at FF). No pin is over its slew or capacitance limit, and DRC, LVS, IR drop, power, crossings, equivalence and the gate-level simulations pass, within what each left out (What was not checked).
+Setup has +30.7 ps at SS in the functional mode and hold has at least +5.7 ps at every corner in both modes (+22.4 ps at SS, +16.3 ps at TT and +5.7 ps at FF). The 6 ps that the block means to keep for the chip's flat timing (Hold margin) is thus short by 0.3 ps at FF, on one path into the template SRAM. The ECO's hold guard of commit b7e541a, run on the same routed database from the ECO stage on (eco-6), gives +22.8, +17.0 and +8.2 ps, with setup at +30.5 ps; these views are release-1.1's, not eco-6's. The clock-pin slew is within its 60 ps at every corner (worst 37.3 ps at SS, 31.0 ps at TT and 28.8 ps at FF). No pin is over its slew or capacitance limit, and DRC, LVS, IR drop, power, crossings, equivalence and the gate-level simulations pass, within what each left out (What was not checked).
 
 Hand-off views
 --------------
@@ -242,7 +242,7 @@ Note that outputs counted from the block's clock pin miss their budgets unless t
 Hold margin
 ~~~~~~~~~~~
 
-The block's hold is mended toward +6 ps at SS and FF, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl`` and ``flow/eco_cells.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. release-1.1 reads +22.4 ps at SS, +16.3 ps at TT and +5.7 ps at FF, the same in both modes, with ``scan_en`` timed in the shift mode (release-1.0: +10.9, +9.6 and +7.4 ps). At FF the worst path runs from ``u_template_queue.read_word[2]`` into the template SRAM's ``addr_in[2]``, whose timing rests on the SRAM's typical-only view, and keeps 0.3 ps less than the 6 ps. In release-1.0 the port path from ``scan_in[1]`` into ``u_step_controller.gen_machine[1].option_skip_q[29]/SI``, whose capturing flop is clocked later than the mean register arrival from which the input budget counts, took a hold buffer of the ECO stage.
+The block's hold is mended toward +6 ps at SS and FF, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl`` and ``flow/eco_cells.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. release-1.1 reads +22.4 ps at SS, +16.3 ps at TT and +5.7 ps at FF, the same in both modes, with ``scan_en`` timed in the shift mode (release-1.0: +10.9, +9.6 and +7.4 ps). At FF the worst path runs from ``u_template_queue.read_word[2]`` into the template SRAM's ``addr_in[2]``, whose timing rests on the SRAM's typical-only view, and keeps 0.3 ps less than the 6 ps. The ECO read that endpoint at 6.72 ps and left it; the routing of its changed nets moved the SRAM's clock arrival by 0.83 ps on the final extraction (eco-6). Since commit b7e541a the ECO mends hold to 6 ps plus a guard of 1.5 ps on its own reading, and eco-6, on release-1.1's routed database, reads +8.2 ps at FF. In release-1.0 the port path from ``scan_in[1]`` into ``u_step_controller.gen_machine[1].option_skip_q[29]/SI``, whose capturing flop is clocked later than the mean register arrival from which the input budget counts, took a hold buffer of the ECO stage.
 
 Power
 -----

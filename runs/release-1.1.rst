@@ -15,7 +15,7 @@ Verdict
 
 Release 1.1 is signed off by this run: every check of the command passed or had nothing to judge, in both modes at SS, TT and FF, with ``scan_en`` timed in the shift mode. The lock item had nothing beside the fresh clone to compare; the CI run compares the lock. The command wrote its 14 figures to ``runs/signoff.csv`` (``--record``), which is committed from this run.
 
-One target of the release plan is missed by this run: hold at FF is +5.7 ps in both modes, against the +6 ps that the ECO keeps for the chip's flat timing (release-1.1a: +6.0 ps). The worst endpoint is the template SRAM's address pin ``u_template_queue.u_template_memory.u_macro/addr_in[2]``, whose timing rests on the SRAM's typical-only view. The ECO's own reading after its buffers, on estimated parasitics for the changed nets, was +6.1 ps at FF; the command read the extracted layout after those 89 nets were routed again. Which of the two moved that endpoint was not traced. The sign-off bar, hold of at least 0, is met by 5.7 ps.
+One target of the release plan is missed by this run: hold at FF is +5.7 ps in both modes, against the +6 ps that the ECO keeps for the chip's flat timing (release-1.1a: +6.0 ps). The worst endpoint is the template SRAM's address pin ``u_template_queue.u_template_memory.u_macro/addr_in[2]``, whose timing rests on the SRAM's typical-only view. The ECO's own reading after its buffers, on estimated parasitics for the changed nets, was +6.1 ps at FF; the command read the extracted layout after those 89 nets were routed again. Which of the two moved that endpoint was traced later, in eco-6: the reroute moved the clock arrivals, not the estimate of the data path. The sign-off bar, hold of at least 0, is met by 5.7 ps.
 
 Flow
 ----

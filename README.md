@@ -6,9 +6,9 @@ KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with 
 
 The picture shows the routed block of release 1.1 (release-1.1, commit 9f7ae13): the wall of eight window SRAMs at the west, with their read and write wires in the channel between the two columns, the template SRAM at the north edge, the logic to the east, and the empty north-east keep-out.
 
-**Status: release 1.1 signed off.** Release 1.1 is the release run release-1.1 (runs/release-1.1.rst), `make signoff` from an empty `build/` on a fresh clone of commit 9f7ae13, which ended with SIGNOFF PASS from the sign-off command, 27 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. It met its power, clock, setup and IR targets; two targets of its plan are missed and listed below with their figures: hold at FF is +5.7 ps against the 6 ps kept for the chip's flat timing, and the routing stage's estimate lies more than 25 ps from the detailed route. The first release run of 1.1 (release-1.1a, commit 31b1536) failed two items of the command, which commits d4211fb and cc0539f mended.
+**Status: release 1.1 signed off.** Release 1.1 is the release run release-1.1 (runs/release-1.1.rst), `make signoff` from an empty `build/` on a fresh clone of commit 9f7ae13, which ended with SIGNOFF PASS from the sign-off command, 27 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. It met its power, clock, setup and IR targets; two targets of its plan are missed by it and listed below with their figures: hold at FF is +5.7 ps against the 6 ps kept for the chip's flat timing, and the routing stage's estimate lies more than 25 ps from the detailed route. Commit b7e541a gives the ECO a hold guard of 1.5 ps for that miss: `make signoff` of b7e541a, started from the ECO stage on release-1.1's routed database, ended with SIGNOFF PASS, 27 checks passed, every project check passing and hold at FF +8.2 ps (eco-6, runs/eco-6.rst). No release run of b7e541a from an empty `build/` has been made. The first release run of 1.1 (release-1.1a, commit 31b1536) failed two items of the command, which commits d4211fb and cc0539f mended.
 
-Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13, or any later commit, and running `make signoff`.
+Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13 and running `make signoff`. Later commits carry the ECO's hold guard, so from the ECO stage on they build a layout that differs from release-1.1's by the guard's extra buffers (eco-6).
 
 The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them: the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.1), and further seeds on the release-1.1 layout raised that to 355 of 552 windows (64.3%) (drc-seeds-1); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only and without the `scan_out` ports, and 86 of 40,212 compare points of release-1.1 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -19,7 +19,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
 | core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +17.0 ps (func, SS), +150.9 (TT), +206.0 (FF); +301.8 ps (shift, SS). A second `make signoff` of commit 129ed5b, on another machine of the same kind, read +12.1 ps at SS: the detailed router varies between builds, so a rebuild's setup varies by about 5 ps | +30.7 ps (func, SS), +139.2 (TT), +184.7 (FF); +217.2 ps (shift, SS) (release-1.1, 9f7ae13). The first release run of 1.1 read +30.8 ps at SS (release-1.1a) |
-| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | +22.4 ps at SS, +16.3 at TT, +5.7 at FF, the same in both modes, with `scan_en` timed in the shift mode (release-1.1, 9f7ae13): the 6 ps kept is missed by 0.3 ps at FF, see the open items |
+| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | +22.4 ps at SS, +16.3 at TT, +5.7 at FF, the same in both modes, with `scan_en` timed in the shift mode (release-1.1, 9f7ae13): the 6 ps kept is missed by 0.3 ps at FF, see the open items. With the ECO's hold guard (b7e541a) on the same routed database: +22.8 ps at SS, +17.0 at TT, +8.2 at FF (eco-6) |
 | `scan_en` in shift mode | 40% input budget, hold at every corner | not timed; on its layout with `scan_en` timed, setup +2,386.1 ps and hold -6.2 ps at SS on 16 SE pins (scan-en-1) | timed to every SE pin and signed off: hold inside the shift mode's worst of +22.4 ps at SS, +16.3 at TT and +5.7 at FF; setup inside the shift mode's worst of +217.2 ps at SS (release-1.1, 9f7ae13) |
 | engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode (release-1.0 steps) | +148.6, +68.4 and +197.8 ps, no exception in either mode (release-1.1 steps, 9f7ae13) |
 | clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF) | 31.0 ps (37.3 at SS, 28.8 at FF) (release-1.1, 9f7ae13) |
@@ -43,7 +43,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 ## Open items of release 1.1
 
-- Hold at FF is +5.7 ps in both modes (release-1.1), against the 6 ps that the release plan keeps for the chip's flat timing; the specification's bar of 0 is met. The worst endpoint is the template SRAM's address pin `addr_in[2]`, whose timing view is typical only. The ECO's own reading after its buffers was +6.1 ps at FF on estimated parasitics for the changed nets; release-1.1a read +6.0 ps. What took the last 0.4 ps was not traced. A parent that times the block flat should expect about 0.3 ps less hold margin than 6 ps on that path.
+- Hold at FF is +5.7 ps in both modes in the release run (release-1.1), against the 6 ps that the release plan keeps for the chip's flat timing; the specification's bar of 0 is met. The worst endpoint was the template SRAM's address pin `addr_in[2]`, whose timing view is typical only. Cause (eco-6): the ECO read that endpoint at 6.72 ps, above its 6 ps target, and left it alone; after the ECO's changed nets were routed again, the final extraction read the SRAM's clock pin 0.83 ps later and the launching register 0.18 ps earlier, with the data path unchanged, which left 5.68 ps. Commit b7e541a makes the ECO mend hold to 6 ps plus a guard of 1.5 ps on its own reading. Three attempts at the target: release-1.1a, +6.0 ps (met, without the guard); release-1.1, +5.7 ps (missed, without the guard); eco-6, `make signoff` of b7e541a from the ECO stage on release-1.1's routed database, +8.2 ps (met, SIGNOFF PASS), its worst endpoint a window SRAM's `wd_in[71]`. What is still open: b7e541a has not had a release run from an empty `build/`, so the release figure stays +5.7 ps until one is made.
 - The correlation target of the routing stage is missed on the pessimistic side: the detailed route read +26.7 ps at SS before the ECO, 32.1 ps above the route that the router followed and 92.8 ps above the last full global route (release-1.1; release-1.1a: 30.1 and 90.8 ps; route-7: 18.0 and 121.9 ps). Three attempts: the route-6 factors (resistance 1.15, capacitance 1.05 on every layer), the per-layer capacitance table fitted on release-1.0's extraction and judged on route-7's full global route (correlation-3), and release 1.1's stage, which judges the repaired design on a full global route and then lets the router follow its own last route. The full global route takes detours that the router does not, so it is not the better judge (correlation-2).
 - DRC: the command's deck ran on 111 of the die's 552 windows in release-1.1. Further runs of the drc item with other seeds on the same layout raised the windows checked to 355 of 552 (64.3%) (drc-seeds-1), each with 0 markers outside the stock rules. The draws favour windows full of shapes: in 35 draws read on the routed layout, the logic's windows came up again and again, while windows inside the SRAMs' outlines and at the die's edges came up seldom or never, and the 35 draws together held 408 windows. So further seeds cannot reach every window in reasonable time; the windows over the SRAMs, which hold only the grid and the wires above the black boxes, are the largest share of what is left.
 - The routing stage added 2,928 hold buffers in release-1.1, as in release-1.1a (route-7: 3,325), against 965 in release-1.0. Its first hold repair found 2,558 endpoints, most of them scan inputs and SRAM write-data pins, and added 2,643 buffers, about one per endpoint (in release-1.1a's routed database every hold buffer was `BUFx2_ASAP7_75t_R`). Its log shows the worst hold at -4.7 ps and the total at -11.8 ps from its 70th to its 2,550th iteration of 2,610, while it buffered endpoints that lay inside the 15 ps margin; the violating endpoints were mended last. release-1.0's first repair served 2,723 endpoints with 965 buffers. Why the repair no longer shares buffers between endpoints has not been traced.
