@@ -183,7 +183,7 @@ Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree,
      - high
      - Extraction took release-1.0's hold from +17.3 ps (SS) and +8.3 ps (FF) at global route to -13.2 and -7.7 ps, and a hold margin of 25 ps asked for a buffer on 11,454 endpoints (route-4). A power step at the routing stage that mends hold only to 6 ps, sizes drivers toward their slew limits and makes the RVT swaps that the ECO uses for hold would send thousands of endpoints to an ECO built for a few hundred.
      - The routing stage keeps its margins of 25 ps setup, 15 ps hold and 20% on slew and load. Fewer hold buffers come from the balanced tree alone. Threshold recovery is done only in the ECO, on extracted parasitics.
-     - The routing stage's margins and repair counts in route-7, release-1.1a and release-1.1, where the hold buffers came to 3,325, 2,928 and 2,928 against release-1.0's 965 (the same added area), and the ECO's hold and limit counts in release-1.1: 6 threshold swaps for hold and 55 buffers, no pin near a limit. Hold at FF came to +5.7 ps in release-1.1, short of the 6 ps kept by 0.3 ps (README, Open items).
+     - The routing stage's margins and repair counts in route-7, release-1.1a and release-1.1, where the hold buffers came to 3,325, 2,928 and 2,928 against release-1.0's 965 by the log (the same added area); counted in the databases, release-1.0's routing stage added 2,711, and release-1.1's 2,928 (hold-chains-1), and the ECO's hold and limit counts in release-1.1: 6 threshold swaps for hold and 55 buffers, no pin near a limit. Hold at FF came to +5.7 ps in release-1.1, short of the 6 ps kept by 0.3 ps, and to +8.2 ps with the ECO's hold guard on the same routed database (eco-6; README, Open items). The balanced tree did not lower the hold buffers: 2,928 against 2,711 counted in release-1.0's database.
    * - P2
      - high
      - The estimate was 24.6 ps optimistic on average and 57.3 ps at the 90th percentile on route-6's worst paths. The ECO swapped only while setup was below 0 ps, to a 10 ps margin, so a result between 0 and +17 ps would ship unchanged and release-1.0's +17.0 ps would be lost.

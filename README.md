@@ -46,7 +46,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 - Hold at FF is +5.7 ps in both modes in the release run (release-1.1), against the 6 ps that the release plan keeps for the chip's flat timing; the specification's bar of 0 is met. The worst endpoint was the template SRAM's address pin `addr_in[2]`, whose timing view is typical only. Cause (eco-6): the ECO read that endpoint at 6.72 ps, above its 6 ps target, and left it alone; after the ECO's changed nets were routed again, the final extraction read the SRAM's clock pin 0.83 ps later and the launching register 0.18 ps earlier, with the data path unchanged, which left 5.68 ps. Commit b7e541a makes the ECO mend hold to 6 ps plus a guard of 1.5 ps on its own reading. Three attempts at the target: release-1.1a, +6.0 ps (met, without the guard); release-1.1, +5.7 ps (missed, without the guard); eco-6, `make signoff` of b7e541a from the ECO stage on release-1.1's routed database, +8.2 ps (met, SIGNOFF PASS), its worst endpoint a window SRAM's `wd_in[71]`. What is still open: b7e541a has not had a release run from an empty `build/`, so the release figure stays +5.7 ps until one is made.
 - The correlation target of the routing stage is missed on the pessimistic side: the detailed route read +26.7 ps at SS before the ECO, 32.1 ps above the route that the router followed and 92.8 ps above the last full global route (release-1.1; release-1.1a: 30.1 and 90.8 ps; route-7: 18.0 and 121.9 ps). Three attempts: the route-6 factors (resistance 1.15, capacitance 1.05 on every layer), the per-layer capacitance table fitted on release-1.0's extraction and judged on route-7's full global route (correlation-3), and release 1.1's stage, which judges the repaired design on a full global route and then lets the router follow its own last route. The full global route takes detours that the router does not, so it is not the better judge (correlation-2).
 - DRC: the command's deck ran on 111 of the die's 552 windows in release-1.1. Further runs of the drc item with other seeds on the same layout raised the windows checked to 355 of 552 (64.3%) (drc-seeds-1), each with 0 markers outside the stock rules. The draws favour windows full of shapes: in 35 draws read on the routed layout, the logic's windows came up again and again, while windows inside the SRAMs' outlines and at the die's edges came up seldom or never, and the 35 draws together held 408 windows. So further seeds cannot reach every window in reasonable time; the windows over the SRAMs, which hold only the grid and the wires above the black boxes, are the largest share of what is left.
-- The routing stage added 2,928 hold buffers in release-1.1, as in release-1.1a (route-7: 3,325), against 965 in release-1.0. Its first hold repair found 2,558 endpoints, most of them scan inputs and SRAM write-data pins, and added 2,643 buffers, about one per endpoint (in release-1.1a's routed database every hold buffer was `BUFx2_ASAP7_75t_R`). Its log shows the worst hold at -4.7 ps and the total at -11.8 ps from its 70th to its 2,550th iteration of 2,610, while it buffered endpoints that lay inside the 15 ps margin; the violating endpoints were mended last. release-1.0's first repair served 2,723 endpoints with 965 buffers. Counted by chain on release-1.1's databases (hold-chains-1, `scripts/hold_chains.tcl`), the routing stage's buffers started 2,037 new chains, about nine in ten of them ending on a scan input, the one pin of a flop stitched to the previous flop's Q, where no buffer can serve two endpoints; the other 891 lengthened chains. Why release-1.0 needed fewer has not been traced: its databases are not at hand.
+- The routing stage added 2,928 hold buffers in release-1.1, one `BUFx2_ASAP7_75t_R` in front of about each endpoint under its 15 ps margin. Counted by chain on the databases (hold-chains-1, `scripts/hold_chains.tcl`), they began 2,037 new chains, about nine in ten ending on a scan input, the one pin of a flop stitched to the previous flop's Q, where no buffer can serve two endpoints. Release-1.0, built again to its routing stage for the count, added 2,711 in the same way, not the 965 that its log reported; the log left out 1,746 buffers that stayed in its database, and why the tool's count left them out was not traced. These buffers count against the power outside the SRAMs, which met its target.
 - The clock-tree stage balances on the placement estimate, which the routed wires do not follow branch by branch (eco-clock-1); the ECO's threshold swaps of tree cells close the gap on extracted wires (61.2 to 48.4 ps on the ECO's reading in release-1.1, 50.4 ps by `scripts/check_clocks.tcl` after the finishing stage).
 
 ## Building and testing
