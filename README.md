@@ -39,7 +39,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.1 steps) (release-1.1, 9f7ae13) |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (release-1.1, 9f7ae13) |
 | coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (release-1.1, 9f7ae13) |
-| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 674 s on a fresh clone of 3cbdb01 with an empty HOME, 13 of 13 steps, the lock item passing (709 s at ec1ba32) |
+| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 662 s on a fresh clone of 25959a5 with an empty HOME, 13 of 13 steps, the lock item passing (674 s at 3cbdb01, 709 s at ec1ba32) |
 
 ## Open items of release 1.1
 
