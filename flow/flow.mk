@@ -15,7 +15,8 @@ SYNTH_INPUTS := $(FLOW_RTL) flow/synth.tcl $(FLOW_SETUP)
 FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FUNC_SDC)
 PDN_INPUTS := $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETUP) $(FUNC_SDC)
 SCAN_INPUTS := $(FLOW_BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_SETUP) $(FUNC_SDC)
-PLACE_INPUTS := $(FLOW_BUILD)/3_scan.odb flow/place.tcl flow/stitch.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
+SPARES_INPUTS := $(FLOW_BUILD)/3_scan.odb flow/spares.tcl $(FLOW_SETUP) $(FUNC_SDC)
+PLACE_INPUTS := $(FLOW_BUILD)/3_spares.odb flow/place.tcl flow/stitch.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
 
 # a stage reruns when the content of its inputs changes, whatever their dates
 define content_stamp
@@ -29,7 +30,7 @@ define run_logged
 	@$(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan place place-check place-check-selftest flow-clean
+.PHONY: synth floorplan pdn scan spares place place-check place-check-selftest flow-clean
 
 # stamps are remade on every run but keep their date unless the hash changes; each make writes
 # its own temporary file, since the sign-off runs two makes side by side
@@ -39,6 +40,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 scan: $(FLOW_BUILD)/3_scan.odb
+spares: $(FLOW_BUILD)/3_spares.odb
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.png
 
 $(FLOW_BUILD)/1_synth.stamp: FORCE
@@ -69,7 +71,14 @@ $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.stamp
 	$(call run_logged,$(OPENROAD) flow/scan.tcl,3_scan)
 	@grep "^scan:" $(FLOW_BUILD)/3_scan.log
 
-$(FLOW_BUILD)/4_place.stamp: $(FLOW_BUILD)/3_scan.odb FORCE
+$(FLOW_BUILD)/3_spares.stamp: $(FLOW_BUILD)/3_scan.odb FORCE
+	$(call content_stamp,$(SPARES_INPUTS))
+
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_spares.stamp
+	$(call run_logged,$(OPENROAD) flow/spares.tcl,3_spares)
+	@grep "^spares:" $(FLOW_BUILD)/3_spares.log
+
+$(FLOW_BUILD)/4_place.stamp: $(FLOW_BUILD)/3_spares.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.stamp

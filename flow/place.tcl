@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_stage $build/3_scan.odb
+open_stage $build/3_spares.odb
 
 # global placement
 # ports stay where the floorplan put them. Cells fill about 57% of the core once scan and
