@@ -7,6 +7,8 @@ include model/model.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/power.mk
+-include eco/eco.mk
+-include flow/spares.mk
 
 .PHONY: help ci signoff signoff-quick
 

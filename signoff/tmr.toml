@@ -2,10 +2,14 @@ include = "signoff/tmr.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final layout; a placed database can stand in for the logic and constraint items (-D layout=build/flow/4_place)
+[vars]
+layout = "build/flow/6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
