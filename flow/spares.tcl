@@ -159,7 +159,6 @@ proc make_group {anchor_x anchor_y} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     set box [$inst getBBox]
     take $y [$box xMin] [$box xMax]
     set x_min [expr {min($x_min, [$box xMin])}]
@@ -167,7 +166,6 @@ proc make_group {anchor_x anchor_y} {
     set x_max [expr {max($x_max, [$box xMax])}]
     set y_max [expr {max($y_max, [$box yMax])}]
   }
-  $tie_net setDoNotTouch 1
   lappend groups [list $name $x_min $y_min $x_max $y_max]
   return 1
 }
@@ -251,7 +249,18 @@ while {1} {
   }]
 }
 
+# supplies first, since global_connect skips a dont_touch instance (ODB-0383)
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_g*_tie [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 set area 0.0
 foreach inst [$block getInsts] {
