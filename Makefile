@@ -7,8 +7,10 @@ include model/model.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/power.mk
+-include flow/archive.mk
 -include eco/eco.mk
 -include flow/spares.mk
+-include eco/metal/metal.mk
 
 .PHONY: help ci signoff signoff-quick
 

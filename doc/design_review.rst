@@ -209,3 +209,43 @@ Release 1.1 adds a clock gate in front of each SRAM and rebuilds the clock tree,
      - The SRAM's ``ce`` is now timed to the clock gate, whose clock pin arrives one gate delay before the macro's, and a gate placed away from its macro puts a long gated clock wire on the macro pin. Before the first reset edge the gate's enable is unknown, so the macro's clock is unknown in the four-state simulation.
      - Each gate stands beside its macro's clock pin, with a clock buffer between them for the pin's 25 fF. The ``ce`` paths are read at placement and after the tree. ``ce`` is known from the first reset edge, for which the step controller's ``uni`` flag, which selects the list-1 window SRAMs' row valid, needed a reset.
      - The ``ce`` endpoints at placement (76.3 to 427.8 ps of setup at SS, ideal clocks) and after the tree (10.8 to 311.6 ps, propagated) in cts-5. ``make sram-clock``, which checks that every SRAM's ``ce``, gate enable and macro clock are known after the reset edge and that no write comes on an unknown clock, with its self-test. The sign-off command's gate-level simulations.
+
+Findings on release 1.2
+-----------------------
+
+Release 1.2 adds spare cells for metal-only changes and keeps the released layout in the repository. Release 1.2.1, its first metal-only change, makes the framing error counters saturate. Both plans were reviewed against the project as it stood at release-1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - high
+     - Two spare flip-flops in each of about 90 groups give about 180 scan flops whose clock pin sits on a tie net. The timer reports them as unclocked registers and their D, SI and SE pins as unconstrained, so check_setup is not clean in either mode, which fails the command's constrained item, its early check and the floorplan check, which stops on any warning. The stitching, the scan shift check's flop count and the floorplan check's chain count would also take them for scan flops on no chain. Clocking them instead adds about 0.2 mW to a clock network held at 13.4 mW.
+     - The groups hold combinational cells only (Floorplan, Spare cells). A fix that needs a new register is not a metal-only change for this block, and the integration notes say so.
+     - The command's structure, crossings and equivalence items and its early check on the placed database with spares (spares-1): structure 7 of 7, crossings 9 of 9, equivalence 6 of 6, and the early check's constrained 19 of 19 with 64,507 timed endpoints, as in release-1.1. The floorplan check on the placed database in CI and on the final one in the release run.
+   * - Q2
+     - high
+     - The views written from the extracted layout carry figures that move with the route (the boundary SDCs' insertion delays to 0.1 ps, the Liberty arcs through the clock tree), and the detailed router does not repeat exactly between builds (+24.7 against +26.7 ps in release-1.1a and release-1.1). Views committed from one build fail the rebuilt item in the next.
+     - Only the LEF, which depends on outline, pins and grid alone, is committed and held by the rebuilt item. The release record gives the size and SHA-256 of every other view.
+     - The rebuilt item in the release run, and the release record.
+   * - Q3
+     - high
+     - ``make signoff`` from a clean checkout rebuilds release 1.2 before the ECO, and the rebuild differs from the release: its detailed route varies, and the ECO stage decides hold buffers, threshold swaps and tree-cell swaps from that route's extraction by fixed thresholds (eco-6 added 70 buffers). An endpoint at 7.6 ps in the release and 7.4 ps in the rebuild gets a buffer only in the rebuild. The frozen item then passes the metal-only change against a base whose masks differ from the taped-out layout.
+     - The release run's final layout is kept in the repository in compressed form with its SHA-256, and the metal-only change starts only from it.
+     - The archive's read-back against the release database, the metal-only stage's check of the archive's SHA-256, and the frozen item of the change's own configuration, whose start is the archived layout.
+   * - Q4
+     - low
+     - The plan's 70 us for a framing counter to wrap is reached by neither counter: one error in every cycle gives 61.7 us, the window stream at the workload's rate about 94 us, and the template counter, with at most 11 errors a template, about 1.6 ms.
+     - The plan gives these figures. The reason for saturation stands.
+     - The patched bench's run that drives each counter past 65,535 errors.
+   * - Q5
+     - low
+     - "Every target of release 1.1 holds" cannot be met as written, since release-1.1 listed two misses, hold at FF (+5.7 ps against 6) and the routing stage's correlation (32.1 ps against 25, three attempts), and release 1.2 changes nothing in the routing stage.
+     - Every target that release-1.1 met holds. The listed misses keep their figures and causes unless the run improves them, and the hold guard of b7e541a is expected to meet 6 ps at FF.
+     - The release run's record and the README's open items.

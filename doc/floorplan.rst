@@ -190,6 +190,51 @@ The slow corner in functional mode is timed with scan flops, clock gates, 5% der
 
 The accumulate, compare and terminate loop of every engine, taken as the paths that end on its ``accumulator`` and ``stop`` registers, has from 61.7 ps (engine 0) to 229.4 ps (engine 6) of slack in place-11, and no exception touches it. ``build/flow/reports/4_place_engines.txt`` lists each engine's worst loop path and its worst path overall.
 
+Spare cells
+-----------
+
+Release 1.2 places groups of unconnected spare cells over the rows, so that a fault found after tape-out can be mended by a change to metal and vias alone. ``flow/spares.tcl`` places them after scan replacement and before global placement, as fixed instances that every later stage leaves alone.
+
+Each group holds 22 RVT cells and one tie-low cell. Every input of the group is on the group's tie net, and every output is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - polarity and drive
+   * - ``NAND2x1``, ``NAND3x1``, ``NAND4xp75``
+     - 1 each
+     - detects on the true outputs
+   * - ``NOR2x1``, ``NOR3x1``, ``NOR4xp75``
+     - 1 each
+     - detects on the inverted outputs (every flop drives ``QN``)
+   * - ``AND2x2``, ``AND3x1``, ``AND4x1``
+     - 1 each
+     - enables and detects
+   * - ``OR2x2``, ``OR3x1``, ``OR4x1``
+     - 1 each
+     - enables and detects
+   * - ``AO21x1``, ``OA21x2``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a term added to or masked from a data bit
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - compares and inversions
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group at 0
+
+Each cell has at least x1 drive where the kit has it, so that it can drive 20 um of wire. The four-input NAND and NOR exist only up to xp75. No group holds a flip-flop, because a spare flop with its clock tied off would be an unclocked register for the timer, and one on the clock tree would add clock power (Design review, Q1).
+
+The anchors of the groups form a grid of 11 by 11 over the core, 20.3 um apart across and 20.6 um apart upward. An anchor on a macro, its halo or the keep-out is dropped. The group's cells fill the first free sites east of its anchor in up to three neighbouring rows of about 5 um, so a group covers about 5 by 0.5 um and never reaches across a macro. The rows are then sampled every 2 um, and a group is added at the farthest sample until no sample lies more than 14 um from a group. This reaches the west strip, the channel between the SRAM columns, the rows beside the template SRAM and the band under the wall. Each instance is named ``spare_gNN_KIND_N``, the tie cell ``spare_gNN_tielo`` and its net ``spare_gNN_tie``. The instances and the tie nets are marked dont_touch in the database, and the instances are placed as ``FIRM``, which global and detailed placement treat as fixed.
+
+The tie-fanout repair after placement acts on the LVT tie cell alone, and the resizer's buffering, sizing and threshold swaps skip dont_touch instances and nets. The scan stitching takes only flops, the ECO's own swaps take only cells on timed paths, and the filler fills only free sites, so the spares reach the final database as placed. The floorplan check counts the groups, holds each to its mix and measures the largest distance from any row site to the nearest group, against 15 um. ``scripts/check_spares.tcl`` compares every stage's database with the spare stage's.
+
 Scan
 ----
 

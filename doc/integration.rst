@@ -296,6 +296,15 @@ A load of the ``clk`` chains takes about 14.6 us, and the floorplan allows at mo
 
 ``scan_en`` reaches every scan flop and clock gate, and its path is long. The shift SDC leaves it free and times its change to the SE pin of each of the 12,180 scan flops and the 13 register clock gates. Its budgets of 4 ns against ``clk`` and against ``hclk`` would each reach the registers of the other clock, where the 941 ps bound on the crossings would apply, so one bound of 10 ns from the port takes the place of both budgets' setup checks. Hold keeps the normal check against each budget's own clock. On release-1.0's layout (scan-en-1) the worst SE pin had 2,386.1 ps of setup at SS, and 16 SE pins beside the input buffer missed hold by up to 6.2 ps at SS, since every repair of that build held ``scan_en`` constant. The routing stage and the ECO stage now repair hold with ``scan_en`` free as well, and in release-1.1 the ECO buffered 22 SE pins for it. release-1.1 signs the path off in the shift mode: hold at every SE pin is at least the mode's worst, +22.4 ps at SS, +16.3 ps at TT and +5.7 ps at FF, and setup at least the mode's worst of +217.2 ps at SS. The shift views of release-1.1 give ``scan_en`` up to 2,631.9 ps of setup and 310.8 ps of hold against ``clk`` at SS (2,049.8 and 189.1 ps at FF), so it must settle that long before the next ``clk`` edge and hold that long after it.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries groups of spare cells for changes made by metal and vias alone, such as a silicon stepping. There are 103 groups of 22 RVT cells each, 2,266 spare cells and 103 tie-low cells in all, spread over the rows on a grid of about 20 um, so that every row site lies within 15 um of a group (Floorplan, Spare cells). Groups stand in the west strip, in the channel between the SRAM columns, beside the template SRAM, in the band under the SRAM wall and over the logic to the east. None stands over a macro, its halo or the keep-out.
+
+Each group holds two inverters, two buffers, NAND, NOR, AND and OR cells of two, three and four inputs, an AO21, an OA21, an AOI22, an OAI22, an XOR and an XNOR. Every input of a group is held at 0 by the group's own ``TIELOx1``, and every output is open. The instances are named ``spare_gNN_KIND_N`` and keep their names, masters and places in every stage.
+
+A metal-only change takes spares of the groups nearest the logic that it changes. It moves the chosen spares' inputs from the tie net to the nets of the new logic, connects their outputs to the pins that the change moves, and routes only those nets again, so that the base layers stay those of the archived release layout (Hand-off views). No group holds a flip-flop, so a fix that needs a new register is not a metal-only change for this block and needs a new layout.
+
 What was not checked
 --------------------
 

@@ -96,7 +96,8 @@ place-check: $(FLOW_BUILD)/4_place.odb
 # the check must fail on a copy of the placed design that breaks each kind of rule once
 PLANTED := "FAIL keep-out holds" "FAIL pin res_valid" "FAIL template SRAM" "supply pins unconnected" \
   "FAIL chain 3 does not reach" "matches nothing" "check_setup gives" "differs from the frozen" "signal shapes above M7" \
-  "flops, above 1000" "more than 8 apart"
+  "flops, above 1000" "more than 8 apart" "FAIL farthest site" "numbers skip" "short of xnor2" \
+  "not the group's tie net" "output Y drives" "has no tie cell"
 place-check-selftest: $(FLOW_BUILD)/4_place.odb
 	@PLANT_FAULTS=1 $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/place_check_selftest.log 2>&1; \
 	status=$$?; \

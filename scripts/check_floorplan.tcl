@@ -611,6 +611,250 @@ if {$chained != [dict size $flops]} {
   fail "[expr {[dict size $flops] - $chained}] scan flops are on no chain"
 }
 
+# spare groups
+# every group holds this mix of RVT cells, each input on the group's own tie net and each output open
+set spare_mix {
+  inv INVx1 2 buf BUFx2 2
+  nand2 NAND2x1 1 nand3 NAND3x1 1 nand4 NAND4xp75 1
+  nor2 NOR2x1 1 nor3 NOR3x1 1 nor4 NOR4xp75 1
+  and2 AND2x2 1 and3 AND3x1 1 and4 AND4x1 1
+  or2 OR2x2 1 or3 OR3x1 1 or4 OR4x1 1
+  ao21 AO21x1 1 oa21 OA21x2 1 aoi22 AOI22x1 1 oai22 OAI22x1 1
+  xor2 XOR2x2 1 xnor2 XNOR2x2 1
+}
+proc spare_groups {} {
+  global block
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+set spare_cells [spare_groups]
+
+# planted spare faults
+# the group nearest the core's south-west corner removed, which leaves the corner's sites beyond
+# reach, and in four other groups a cell removed, an input moved to another net, an output
+# connected and the tie cell removed
+if {$planted && [dict size $spare_cells] > 5} {
+  set nearest ""
+  set nearest_distance 1e12
+  dict for {group cells} $spare_cells {
+    set box [[lindex $cells 0] getBBox]
+    set distance [expr {hypot([$box xMin] - [$core xMin], [$box yMin] - [$core yMin])}]
+    if {$distance < $nearest_distance} {
+      set nearest $group
+      set nearest_distance $distance
+    }
+  }
+
+  # dont_touch would refuse every edit below
+  foreach cells [dict values $spare_cells] {
+    foreach inst $cells {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [dict get $spare_cells $nearest] {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy [$block findNet ${nearest}_tie]
+  dict unset spare_cells $nearest
+  lassign [lsort -dictionary [dict keys $spare_cells]] short moved loaded untied
+  odb::dbInst_destroy [$block findInst ${short}_xnor2_0]
+  set input [[$block findInst ${moved}_nand3_0] findITerm B]
+  $input disconnect
+  $input connect [$block findNet ${short}_tie]
+  [[$block findInst ${loaded}_and2_0] findITerm Y] connect [odb::dbNet_create $block planted_spare_load]
+  odb::dbInst_destroy [$block findInst ${untied}_tielo]
+  set spare_cells [spare_groups]
+}
+
+# mix and ties of each group
+set spare_faults {}
+set group_boxes {}
+set numbers {}
+foreach group [lsort -dictionary [dict keys $spare_cells]] {
+  lappend numbers [scan [string range $group 7 end] %d]
+  set tie_net [$block findNet ${group}_tie]
+  set found [dict create]
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  set tie_cell 0
+  foreach inst [dict get $spare_cells $group] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+    if {$name eq "${group}_tielo"} {
+      set output [$inst findITerm L]
+      if {$master eq "TIELOx1_ASAP7_75t_R" && $output ne "NULL" && $tie_net ne "NULL" && [$output getNet] eq $tie_net} {
+        set tie_cell 1
+      }
+      continue
+    }
+    if {![regexp "^${group}_(\[a-z0-9\]+)_\\d+\$" $name -> kind]} {
+      lappend spare_faults "$name is not named as a spare of its group"
+      continue
+    }
+    dict lappend found $kind $master
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+        set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+        lappend spare_faults "$name input $pin on $net_name, not the group's tie net"
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend spare_faults "$name output $pin drives net [$net getName]"
+      }
+    }
+  }
+  if {!$tie_cell} {
+    lappend spare_faults "spare group $group has no tie cell TIELOx1_ASAP7_75t_R driving ${group}_tie"
+  }
+  foreach {kind cell wanted} $spare_mix {
+    set have [expr {[dict exists $found $kind] ? [llength [lsearch -all -exact [dict get $found $kind] ${cell}_ASAP7_75t_R]] : 0}]
+    if {$have < $wanted} {
+      lappend spare_faults "spare group $group short of $kind ($have of $wanted ${cell}_ASAP7_75t_R)"
+    }
+  }
+  lappend group_boxes [list $x_min $y_min $x_max $y_max]
+}
+
+# spare groups are numbered from 0 in the order they were made, so a gap is a removed group
+set skipped {}
+if {[llength $numbers] > 0} {
+  for {set number 0} {$number <= [tcl::mathfunc::max {*}$numbers]} {incr number} {
+    if {$number ni $numbers} {
+      lappend skipped [format spare_g%02d $number]
+    }
+  }
+}
+if {[llength $skipped] > 0} {
+  lappend spare_faults "spare group numbers skip [join $skipped {, }]"
+}
+set shown 0
+foreach fault $spare_faults {
+  if {[incr shown] <= 12} {
+    fail $fault
+  }
+}
+if {$shown > 12} {
+  fail "[expr {$shown - 12}] more spare faults"
+}
+set spare_count [tcl::mathop::+ 0 {*}[lmap cells [dict values $spare_cells] {llength $cells}]]
+if {[dict size $spare_cells] == 0} {
+  fail "no spare group found"
+} elseif {[llength $spare_faults] == 0} {
+  pass "[dict size $spare_cells] spare groups, $spare_count cells, each group with its full mix, inputs tied and outputs open"
+} else {
+  puts "     [dict size $spare_cells] spare groups, $spare_count cells"
+}
+set mix_text {}
+foreach {kind cell wanted} $spare_mix {
+  lappend mix_text "$wanted $cell"
+}
+puts "     mix of a group: [join $mix_text {, }], 1 TIELOx1, all _ASAP7_75t_R"
+
+# distance from every site to the nearest group
+# the farthest site is found by bisection on the distance: at a trial distance each group covers
+# a run of sites on each row, and the trial holds when the runs cover every site of every row.
+# Distances run from each site's centre to the group's bounding box. Groups more than 30 um from
+# a row are left out, so a figure above 30 um is reported as such.
+set spare_reach 15.0
+set reach_cap [expr {30.0 * $micron}]
+set site_rows {}
+set site_count 0
+foreach row [$block getRows] {
+  set row_site [$row getSite]
+  set origin [$row getOrigin]
+  set y [expr {[lindex $origin 1] + [$row_site getHeight] / 2.0}]
+  set first [expr {[lindex $origin 0] + [$row_site getWidth] / 2.0}]
+  set near {}
+  foreach box $group_boxes {
+    lassign $box x1 y1 x2 y2
+    set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+    if {$dy <= $reach_cap} {
+      lappend near [list $dy $x1 $x2]
+    }
+  }
+  lappend site_rows [list $first [$row getSpacing] [$row getSiteCount] $y $near]
+  incr site_count [$row getSiteCount]
+}
+proc uncovered_site {distance} {
+  global site_rows
+  foreach row $site_rows {
+    lassign $row first pitch count y near
+    set runs {}
+    foreach entry $near {
+      lassign $entry dy x1 x2
+      if {$dy > $distance} continue
+      set span [expr {sqrt($distance * $distance - $dy * $dy)}]
+      set low [expr {max(0, int(ceil(($x1 - $span - $first) / $pitch)))}]
+      set high [expr {min($count - 1, int(floor(($x2 + $span - $first) / $pitch)))}]
+      if {$low <= $high} {
+        lappend runs [list $low $high]
+      }
+    }
+    set next 0
+    foreach run [lsort -integer -index 0 $runs] {
+      lassign $run low high
+      if {$low > $next} break
+      set next [expr {max($next, $high + 1)}]
+    }
+    if {$next < $count} {
+      return [list [expr {$first + $next * $pitch}] $y]
+    }
+  }
+  return {}
+}
+if {[llength $group_boxes] > 0} {
+  set far_site [uncovered_site $reach_cap]
+  if {[llength $far_site] > 0} {
+    fail [format "farthest site more than %.0f um from a spare group, at (%.2f, %.2f), above %.0f um" \
+      [microns $reach_cap] [microns [lindex $far_site 0]] [microns [lindex $far_site 1]] $spare_reach]
+  } else {
+    set low 0.0
+    set high $reach_cap
+    while {$high - $low > 1.0} {
+      set middle [expr {($low + $high) / 2}]
+      if {[llength [uncovered_site $middle]] > 0} {
+        set low $middle
+      } else {
+        set high $middle
+      }
+    }
+    set far_site [uncovered_site $low]
+    lassign $far_site far_x far_y
+    set far_distance 1e12
+    foreach box $group_boxes {
+      lassign $box x1 y1 x2 y2
+      set dx [expr {max($x1 - $far_x, 0, $far_x - $x2)}]
+      set dy [expr {max($y1 - $far_y, 0, $far_y - $y2)}]
+      set far_distance [expr {min($far_distance, hypot($dx, $dy))}]
+    }
+    set figure [format "farthest site %.2f um from a spare group, at (%.2f, %.2f), of %d sites in %d rows" \
+      [microns $far_distance] [microns $far_x] [microns $far_y] $site_count [llength $site_rows]]
+    if {[microns $far_distance] > $spare_reach} {
+      fail "$figure, above $spare_reach um"
+    } else {
+      pass "$figure, $spare_reach um allowed"
+    }
+  }
+}
+
 # constraints in both modes
 # constraints of each mode
 set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : {sdc/tmr_func.sdc sdc/tmr_shift.sdc}}]

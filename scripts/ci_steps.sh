@@ -64,13 +64,22 @@ signoff_lane=$!
     step fourstate-selftest make fourstate-selftest
     step sram-clock make sram-clock
     step sram-clock-selftest make sram-clock-selftest
+    step eco-copy make eco-copy
+    step eco-function make eco-function
 } &
 simulation_lane=$!
 
-# flow lane, then the two floorplan checks side by side; -o keeps each of them from remaking the
-# stage stamps that the other reads
+# flow lane, then two lanes on the placed database; -o keeps each step from remaking the stage
+# stamps that the others read. The floorplan check is followed by the spares as placed and the
+# first metal-only change's needs from the groups in reach, beside the floorplan check's self-test.
 step place make place FLOW_THREADS=$flow_threads
-step place-check on_placed make -o build/flow/4_place.odb place-check FLOW_THREADS=$check_threads &
+{
+    step place-check on_placed make -o build/flow/4_place.odb place-check FLOW_THREADS=$check_threads
+    step spares on_placed make -o build/flow/4_place.odb check-spares SPARES_REQUIRED="3_spares 4_place"
+    step spares-selftest on_placed make -o build/flow/4_place.odb check-spares-selftest
+    step spare-reach on_placed make -o build/flow/4_place.odb check-spare-reach
+    step spare-reach-selftest on_placed make -o build/flow/4_place.odb check-spare-reach-selftest
+} &
 check_lane=$!
 step place-check-selftest on_placed make -o build/flow/4_place.odb place-check-selftest FLOW_THREADS=$check_threads &
 selftest_lane=$!
@@ -85,7 +94,8 @@ wait $simulation_lane $check_lane $selftest_lane
 passed=0
 failed=0
 for name in model cases function latency latency-selftest fourstate fourstate-selftest sram-clock \
-    sram-clock-selftest place place-check place-check-selftest early; do
+    sram-clock-selftest eco-copy eco-function place place-check place-check-selftest spares spares-selftest \
+    spare-reach spare-reach-selftest early; do
     if grep -q "^passed" "build/ci/$name.result" 2>/dev/null; then
         passed=$((passed + 1))
     else
