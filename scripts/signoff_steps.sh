@@ -49,13 +49,19 @@ if grep -q "^build [^0]" "$results"; then
     exit 1
 fi
 
+# the views come before the command, whose rebuilt item compares the committed abstract with the
+# one just built
+step views make views BACKEND_THREADS=8
+
 # the command runs beside the project's checks, which run in two lanes of at most 4 threads each
 start=$SECONDS
 verdict &
 command=$!
 
+# a release run packs its layout; once the release's archive is committed, a later run is a
+# rebuild, which is not the released layout, so only the archive's sums are checked
+release_manifest=release/tmr-1.2.sha256
 lane_views() {
-    step views make views BACKEND_THREADS=4
     step read-views make read-views
     step read-views-selftest make read-views-selftest
     step clocks make check-clocks BACKEND_THREADS=4
@@ -65,6 +71,13 @@ lane_views() {
     step latency-selftest make latency-selftest
     step fourstate make fourstate
     step fourstate-selftest make fourstate-selftest
+    if git ls-files --error-unmatch "$release_manifest" > /dev/null 2>&1; then
+        step archive-open make archive-open
+    else
+        step archive make archive
+        step archive-check make archive-check
+        step archive-check-selftest make archive-check-selftest
+    fi
 }
 
 lane_layout() {
@@ -77,6 +90,9 @@ lane_layout() {
     step sram-clock-selftest make sram-clock-selftest
     step power make power
     step power-selftest make power-selftest
+    step spares make check-spares SPARES_REQUIRED="3_spares 4_place 5_cts 5_route 5_eco 6_final"
+    step spares-selftest make check-spares-selftest
+    step spare-reach make check-spare-reach DATABASE=build/flow/6_final.odb
 }
 
 lane_views &
@@ -88,6 +104,11 @@ wait $views_lane $layout_lane
 wait $command
 tally command $? $((SECONDS - start))
 grep -h "^verdict:" "$logs/command.log"
+
+# release 1.2.1, the metal-only change, starts only from release 1.2's committed archive
+if ! git ls-files --error-unmatch "$release_manifest" > /dev/null 2>&1; then
+    echo "signoff: release 1.2.1 not run, since release 1.2's archive ($release_manifest) is not in the repository"
+fi
 
 passed=$(awk '$2 == 0' "$results" | wc -l)
 failed=$(awk '$2 != 0' "$results" | wc -l)

@@ -11,6 +11,13 @@ synth = "build/flow/1_synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
+# the abstract depends only on the outline, the pins and the grid, so it is committed and each
+# build must give it again; the other views move with the route, and the release record gives
+# their sums
+[[rebuilt]]
+committed = "release/tmr.lef"
+built = "build/views/tmr.lef"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/tmr_func.sdc"]

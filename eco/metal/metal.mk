@@ -17,7 +17,7 @@ METAL_DEVELOPMENT_DATABASE ?= $(FLOW_BUILD)/4_place.odb
 
 eco-metal: $(METAL_BUILD)/release/6_final.odb
 
-$(METAL_BUILD)/release/metal.stamp: FORCE
+$(METAL_BUILD)/release/metal.stamp: $(METAL_ARCHIVE) FORCE
 	$(call content_stamp,$(METAL_INPUTS) $(METAL_ARCHIVE))
 
 $(METAL_BUILD)/release/6_final.odb: $(METAL_BUILD)/release/metal.stamp $(METAL_ARCHIVE)
