@@ -67,3 +67,13 @@ eco-synth: $(ECO_BUILD)/project.done
 	@cd $(ECO_PROJECT) && env -u FLOW_RTL $(MAKE) --no-print-directory synth FLOW_BUILD=build/flow FLOW_THREADS=$(ECO_THREADS)
 	@echo "eco: netlist $(ECO_PROJECT)/build/flow/1_synth.v"
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(ECO_PROJECT)/build/flow/1_synth_stat.txt
+
+# the bench against mutants of the release 1.2.1 change alone, which the command's draw does not
+# reach, and the check's own test on a mutant that changes nothing and one that does not apply
+.PHONY: eco-mutants eco-mutants-selftest
+
+eco-mutants: $(ECO_BUILD)/project.done
+	eco/mutants/run.sh --project $(ECO_PROJECT)
+
+eco-mutants-selftest: $(ECO_BUILD)/project.done
+	eco/mutants/run.sh --project $(ECO_PROJECT) --selftest
