@@ -23,7 +23,9 @@ signoff:
 	scripts/signoff_steps.sh
 
 help:
-	@echo "targets: cases model-test sim latency fourstate sram-duty sram-clock synth floorplan pdn scan place place-check cts route eco finish power views final-check backend-checks signoff ci"
+	@echo "targets: cases model-test sim latency fourstate sram-duty sram-clock synth floorplan pdn scan spares place place-check"
+	@echo "  check-spares check-spare-reach cts route eco finish power views final-check backend-checks signoff ci"
+	@echo "  archive archive-check archive-open eco-copy eco-function eco-quality eco-mutants eco-synth eco-metal"
 
 signoff-quick:
 	signoff run signoff/tmr.toml --only lock,design,bench
