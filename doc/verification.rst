@@ -230,7 +230,13 @@ Exceptions are checked in both modes, with the shift constraints read in a secon
 
 ``make backend-checks-selftest`` (``scripts/check_selftest.sh``) runs the last three on a missing database, on a skew limit of 10 ps and on one given as text, on SDC copies with a clock-path slew limit of 10 ps, with a multicycle path on an accumulator, a case value on an engine's clock-gate enable, a false path from a stop flag in the shift mode and a 400 ps clock, with nine engines expected, and with SLVT limits of 0 and of text. The exception and engine cases of the loop check use the placement estimate of the parasitics, since their faults do not depend on the wires.
 
-The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs again on the routed database as ``make final-check``.
+The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs again on the routed database as ``make final-check``. Among its items it holds the spare groups to their mix (Floorplan, Spare cells): every group must have each kind in its count, its tie cell, every input on its tie net and every output open, the group numbers may have no gap, and no site of any row may lie more than 15 um from the nearest group's cells. The distance is taken from the centre of every site of every row, 2,356,583 sites on the placed database. Its self-test removes the group nearest the south-west corner and plants one of the other faults in each of four groups.
+
+``scripts/check_spares.tcl`` (``make check-spares``) reads the database of every stage from the spare stage on and compares each spare with the spare stage's: master, location, orientation, placement status, dont_touch, the net of every input and the open outputs, and the dont_touch of the tie nets. It prints the count of each kind at each stage and fails on any difference and on a stage named in ``SPARES_REQUIRED`` that was not built. ``make check-spares-selftest`` damages copies of the newest stage's database with a removed, a moved, a turned, a swapped, a resized, a renamed and a reconnected spare and one without dont_touch, and passes only if each is found.
+
+``scripts/check_spare_reach.tcl`` (``make check-spare-reach``) counts the spares of each kind within 20 um of the logic that release 1.2.1 changes, the registers and incrementer cells of the two framing counters and the read-data registers and address decoder of ``ID``, and fails when the groups in reach cannot supply the needs of ``eco/reach.tsv``. Its self-test raises each need in turn past what the groups supply.
+
+``make archive-check`` (``scripts/archive_layout.sh``) checks the SHA-256 of the release archive and of each of its parts against the release manifest, reads the archive back in a fresh OpenROAD session and compares it with the release database, kind by kind: outline, rows, tracks, instances with their masters, places, orientations and placement status, pin connections, nets, pins and their shapes, routed wires and vias, special wiring, via definitions, blockages, dont_touch and halos. It fails on any difference and on a kind that is missing from either dump. ``make archive-check-selftest`` passes only if a changed byte of the archive and a changed digit of the manifest are refused and a copy with one cell moved by one site and one M2 segment removed is found to differ.
 
 ``make power`` (``flow/power.tcl``, ``scripts/power/activity.sh``) simulates the final netlist on the workload run in Verilator, with the cell functions from the kit's typical Liberty, writes the activity of every pin as SAIF, and reads the power of the routed database at TT with its extracted parasitics. It gives the power by group (SRAMs, clock network, registers, combinational logic, leakage), and again with the specification's fixed figure for each SRAM added, on which the sign-off command's power figure rests. It fails when more than 1% of the pins have no simulated activity, when the simulated clock period differs from the SDC's, when a loaded net has no parasitics, or when the groups do not add up to the timer's total. ``make power-selftest`` runs it on six bad inputs (power-flow-1).
 
@@ -289,3 +295,11 @@ Make targets
      - each SRAM's ``ce`` duty on the workload and the SRAM power that it implies
    * - ``power``, ``power-selftest``
      - power of the final layout on the workload by group, and the step on six bad inputs
+   * - ``check-spares``, ``check-spares-selftest``
+     - every stage's spares against the spare stage's, and the check on damaged copies
+   * - ``check-spare-reach``, ``check-spare-reach-selftest``
+     - release 1.2.1's needs from the spares within 20 um, and the check with each need raised
+   * - ``archive``, ``archive-check``, ``archive-check-selftest``, ``archive-open``
+     - the release archive and its manifest, the read-back against the release database, the read-back on damaged copies, and the database unpacked for a metal-only change
+   * - ``eco-copy``, ``eco-function``, ``eco-quality``, ``eco-mutants``, ``eco-mutants-selftest``
+     - the project with release 1.2.1's patches, the command's design and bench items on it, its coverage and mutants, and the bench against eleven mutants of the change

@@ -220,9 +220,11 @@ foreach inst [$block getInsts] {
 
 # power by group
 set scene [sta::cmd_scene]
-foreach group {srams clock registers combinational} {
+foreach group {srams clock registers combinational spares} {
   set power($group) 0.0
 }
+set spare_leakage 0.0
+set spare_count 0
 set leakage 0.0
 set total 0.0
 set sram_cells {}
@@ -238,6 +240,10 @@ foreach inst [get_cells *] {
     set group clock
   } elseif {[$master isSequential]} {
     set group registers
+  } elseif {[string match spare_* [$db_inst getName]]} {
+    set group spares
+    set spare_leakage [expr {$spare_leakage + $leak}]
+    incr spare_count
   } else {
     set group combinational
   }
@@ -260,6 +266,8 @@ set tool_groups [format "sequential %.2f, combinational %.2f, clock %.2f, macro 
 set summary [format "power: total %.2f mW, srams %.2f, clock %.2f, registers %.2f, combinational %.2f, leakage %.2f" \
   [expr {$total * 1e3}] [expr {$power(srams) * 1e3}] [expr {$power(clock) * 1e3}] \
   [expr {$power(registers) * 1e3}] [expr {$power(combinational) * 1e3}] [expr {$leakage * 1e3}]]
+append summary [format "\npower: %d spare cells, %.4f mW in all, of which %.4f mW leakage" \
+  $spare_count [expr {$power(spares) * 1e3}] [expr {$spare_leakage * 1e3}]]
 # the specification adds a fixed figure for each SRAM to the block's power (macro_mw in the
 # [power] table of the limits), so the sign-off figure is the tool's total plus that figure for
 # each SRAM; the step gives both
