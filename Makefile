@@ -11,6 +11,7 @@ include model/model.mk
 -include eco/eco.mk
 -include flow/spares.mk
 -include eco/metal/metal.mk
+-include eco/release.mk
 
 .PHONY: help ci signoff signoff-quick
 
@@ -25,7 +26,7 @@ signoff:
 help:
 	@echo "targets: cases model-test sim latency fourstate sram-duty sram-clock synth floorplan pdn scan spares place place-check"
 	@echo "  check-spares check-spare-reach cts route eco finish power views final-check backend-checks signoff ci"
-	@echo "  archive archive-check archive-open eco-copy eco-function eco-quality eco-mutants eco-synth eco-metal"
+	@echo "  archive archive-check archive-open eco-copy eco-function eco-quality eco-mutants eco-synth eco-metal signoff-1.2.1"
 
 signoff-quick:
 	signoff run signoff/tmr.toml --only lock,design,bench

@@ -105,8 +105,12 @@ wait $command
 tally command $? $((SECONDS - start))
 grep -h "^verdict:" "$logs/command.log"
 
-# release 1.2.1, the metal-only change, starts only from release 1.2's committed archive
-if ! git ls-files --error-unmatch "$release_manifest" > /dev/null 2>&1; then
+# release 1.2.1, the metal-only change, starts only from release 1.2's committed archive, after
+# release 1.2's command has recorded its figures, which the patched copy then takes
+if git ls-files --error-unmatch "$release_manifest" > /dev/null 2>&1; then
+    step release-1.2.1 scripts/eco_signoff_steps.sh
+    grep -h "^signoff 1.2.1: [0-9]* passed" "$logs/release-1.2.1.log"
+else
     echo "signoff: release 1.2.1 not run, since release 1.2's archive ($release_manifest) is not in the repository"
 fi
 

@@ -22,6 +22,11 @@ start = "$start"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
 layers = ["M1"]
 
+# the metal-only change keeps the outline, pins and grid, so its abstract is release 1.2's
+[[rebuilt]]
+committed = "release/tmr.lef"
+built = "../../views-1.2.1/tmr.lef"
+
 # release 1.2.1's own targets
 [[goal]]
 figure = "setup_slack_func_SS_ns"
