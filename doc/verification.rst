@@ -230,9 +230,9 @@ Exceptions are checked in both modes, with the shift constraints read in a secon
 
 ``make backend-checks-selftest`` (``scripts/check_selftest.sh``) runs the last three on a missing database, on a skew limit of 10 ps and on one given as text, on SDC copies with a clock-path slew limit of 10 ps, with a multicycle path on an accumulator, a case value on an engine's clock-gate enable, a false path from a stop flag in the shift mode and a 400 ps clock, with nine engines expected, and with SLVT limits of 0 and of text. The exception and engine cases of the loop check use the placement estimate of the parasitics, since their faults do not depend on the wires.
 
-The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs again on the routed database as ``make final-check``. Among its items it holds the spare groups to their mix (Floorplan, Spare cells): every group must have each kind in its count, its tie cell, every input on its tie net and every output open, the group numbers may have no gap, and no site of any row may lie more than 15 um from the nearest group's cells. The distance is taken from the centre of every site of every row, 2,356,583 sites on the placed database. Its self-test removes the group nearest the south-west corner and plants one of the other faults in each of four groups.
+The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs again on the routed database as ``make final-check``. Among its items it holds the spare groups to their mix (Floorplan, Spare cells): every group must have each kind in its count, its tie cell, every input on its tie net and every output open, the group numbers may have no gap, and no site of any row may lie more than 15 um from the nearest group's cells. The distance is taken from the centre of every site of every row, 2,356,583 sites on the placed database. Its self-test removes the group nearest the south-west corner and plants one of the other faults in each of four groups. With ``SPARES_USED`` naming the list of spares that a metal-only change connected, a listed spare may have its inputs off its tie net and must drive a net from its output, and a listed spare that is still unconnected fails. A group then counts toward the 15 um reach while one of its cells other than the tie cell is unused.
 
-``scripts/check_spares.tcl`` (``make check-spares``) reads the database of every stage from the spare stage on and compares each spare with the spare stage's: master, location, orientation, placement status, dont_touch, the net of every input and the open outputs, and the dont_touch of the tie nets. It prints the count of each kind at each stage and fails on any difference and on a stage named in ``SPARES_REQUIRED`` that was not built. ``make check-spares-selftest`` damages copies of the newest stage's database with a removed, a moved, a turned, a swapped, a resized, a renamed and a reconnected spare and one without dont_touch, and passes only if each is found.
+``scripts/check_spares.tcl`` (``make check-spares``) reads the database of every stage from the spare stage on and compares each spare with the spare stage's: master, location, orientation, placement status, dont_touch, the net of every input and the open outputs, and the dont_touch of the tie nets. It prints the count of each kind at each stage and fails on any difference and on a stage named in ``SPARES_REQUIRED`` that was not built. With ``SPARES_USED`` the listed spares may differ from the reference in their input nets and outputs alone, and ``SPARES_REFERENCE`` names another reference, such as the release archive for a metal-only change. ``make check-spares-selftest`` damages copies of the newest stage's database with a removed, a moved, a turned, a swapped, a resized, a renamed and a reconnected spare and one without dont_touch, and passes only if each is found.
 
 ``scripts/check_spare_reach.tcl`` (``make check-spare-reach``) counts the spares of each kind within 20 um of the logic that release 1.2.1 changes, the registers and incrementer cells of the two framing counters and the read-data registers and address decoder of ``ID``, and fails when the groups in reach cannot supply the needs of ``eco/reach.tsv``. Its self-test raises each need in turn past what the groups supply.
 

@@ -97,7 +97,8 @@ place-check: $(FLOW_BUILD)/4_place.odb
 PLANTED := "FAIL keep-out holds" "FAIL pin res_valid" "FAIL template SRAM" "supply pins unconnected" \
   "FAIL chain 3 does not reach" "matches nothing" "check_setup gives" "differs from the frozen" "signal shapes above M7" \
   "flops, above 1000" "more than 8 apart" "FAIL farthest site" "numbers skip" "short of xnor2" \
-  "not the group's tie net" "output Y drives" "has no tie cell"
+  "not the group's tie net" "output Y drives" "has no tie cell" "listed as used but unused" \
+  "drives net planted_unlisted_output (not listed as used)" "listed as used but not in the layout"
 place-check-selftest: $(FLOW_BUILD)/4_place.odb
 	@PLANT_FAULTS=1 $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/place_check_selftest.log 2>&1; \
 	status=$$?; \

@@ -34,3 +34,38 @@ check-spare-reach-selftest: $(FLOW_BUILD)/4_place.odb
 	if [ $$status -ne 0 ] && grep -q "^FAIL the spares within 20 um" $(SPARE_CHECKS)/check_spare_reach_raised.log; then \
 	  echo "check-spare-reach-selftest: pass, the check run on raised_1.tsv failed"; \
 	else echo "check-spare-reach-selftest: FAIL, the check run on raised_1.tsv gave exit $$status"; exit 1; fi
+
+# a layout changed by metal alone, with the list of spares that its metal-only stage connected:
+# those may be connected, every other spare is held as placed. The release reads the stage's
+# final database against release 1.2's unpacked archive, the development run its placed or
+# routed result against the database that it started from.
+SPARES_ECO_BUILD = $(METAL_BUILD)/release
+SPARES_ECO_REFERENCE = $(METAL_ARCHIVE)
+SPARES_ECO_FLOORPLAN = $(FLOW_BUILD)/2_floorplan.odb
+
+.PHONY: check-spares-eco check-spares-eco-dev final-check-eco final-check-eco-dev
+
+# the routed result if there is one, else the placed one
+define spares_eco_stage
+if [ -f $(1)/6_final.odb ]; then base=$(1)/6_final.odb; elif [ -f $(1)/4_place.odb ]; then base=$(1)/4_place.odb; \
+else echo "spares: no metal-only result in $(1)"; exit 1; fi; \
+test -f $(1)/metal_used.txt || { echo "spares: no list of used spares in $(1)"; exit 1; }
+endef
+
+check-spares-eco:
+	@$(call spares_eco_stage,$(SPARES_ECO_BUILD)); \
+	FLOW_BUILD=$(SPARES_ECO_BUILD) SPARES_REFERENCE=$(SPARES_ECO_REFERENCE) SPARES_USED=$(SPARES_ECO_BUILD)/metal_used.txt \
+	  SPARES_REQUIRED=$$(basename $$base .odb) openroad -exit -no_splash -threads 2 scripts/check_spares.tcl
+
+check-spares-eco-dev:
+	@$(MAKE) --no-print-directory check-spares-eco SPARES_ECO_BUILD=$(METAL_BUILD)/dev SPARES_ECO_REFERENCE=$(METAL_DEVELOPMENT_DATABASE)
+
+# the floorplan check on the changed layout; the starting utilization is read from the flow's floorplan
+final-check-eco:
+	@mkdir -p $(SPARE_CHECKS)/eco
+	@$(call spares_eco_stage,$(SPARES_ECO_BUILD)); \
+	FLOW_BUILD=$(SPARE_CHECKS)/eco FLOW_THREADS=2 DATABASE=$$base FLOORPLAN=$(SPARES_ECO_FLOORPLAN) \
+	  SPARES_USED=$(SPARES_ECO_BUILD)/metal_used.txt openroad -exit -no_splash -threads 2 scripts/check_floorplan.tcl
+
+final-check-eco-dev:
+	@$(MAKE) --no-print-directory final-check-eco SPARES_ECO_BUILD=$(METAL_BUILD)/dev

@@ -634,11 +634,41 @@ proc spare_groups {} {
 }
 set spare_cells [spare_groups]
 
+# spares used by a metal-only change
+# SPARES_USED names a file with one spare instance a line, as the metal-only stage writes it. A
+# listed spare may have its inputs off the tie net and must drive a net from its output, while
+# its master and group are held as before. A group counts for the reach while one of its cells
+# other than the tie cell is unused.
+set spares_used [dict create]
+set spare_faults {}
+set used_given [expr {[info exists ::env(SPARES_USED)] || $planted}]
+if {[info exists ::env(SPARES_USED)]} {
+  set used_file $::env(SPARES_USED)
+  if {![file exists $used_file]} {
+    error "check_floorplan: $used_file is missing"
+  }
+  set handle [open $used_file]
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {![regexp {^spare_g\d+_[a-z0-9]+_\d+$} $name]} {
+      lappend spare_faults "$used_file: line '$line' names no spare cell"
+    } elseif {[dict exists $spares_used $name]} {
+      lappend spare_faults "$used_file names $name twice"
+    } else {
+      dict set spares_used $name 0
+    }
+  }
+  close $handle
+}
+
 # planted spare faults
 # the group nearest the core's south-west corner removed, which leaves the corner's sites beyond
 # reach, and in four other groups a cell removed, an input moved to another net, an output
-# connected and the tie cell removed
-if {$planted && [dict size $spare_cells] > 5} {
+# connected and the tie cell removed. The list of used spares then names a NAND2 connected as
+# the metal-only stage connects one, which must pass, an unconnected NAND2 and a spare that the
+# layout lacks, and the NAND2 of another group is connected without being listed.
+if {$planted && [dict size $spare_cells] > 8} {
   set nearest ""
   set nearest_distance 1e12
   dict for {group cells} $spare_cells {
@@ -666,20 +696,34 @@ if {$planted && [dict size $spare_cells] > 5} {
   }
   odb::dbNet_destroy [$block findNet ${nearest}_tie]
   dict unset spare_cells $nearest
-  lassign [lsort -dictionary [dict keys $spare_cells]] short moved loaded untied
+  lassign [lsort -dictionary [dict keys $spare_cells]] short moved loaded untied used unused unlisted
   odb::dbInst_destroy [$block findInst ${short}_xnor2_0]
   set input [[$block findInst ${moved}_nand3_0] findITerm B]
   $input disconnect
   $input connect [$block findNet ${short}_tie]
   [[$block findInst ${loaded}_and2_0] findITerm Y] connect [odb::dbNet_create $block planted_spare_load]
   odb::dbInst_destroy [$block findInst ${untied}_tielo]
+  foreach {group label} [list $used used $unlisted unlisted] {
+    set inst [$block findInst ${group}_nand2_0]
+    foreach pin {A B} {
+      set input [$inst findITerm $pin]
+      $input disconnect
+      $input connect [[$block findBTerm scan_en] getNet]
+    }
+    [$inst findITerm Y] connect [odb::dbNet_create $block planted_${label}_output]
+  }
+  foreach name [list ${used}_nand2_0 ${unused}_nand2_0 spare_g999_inv_0] {
+    dict set spares_used $name 0
+  }
   set spare_cells [spare_groups]
 }
 
 # mix and ties of each group
-set spare_faults {}
 set group_boxes {}
 set numbers {}
+set unlisted_note [expr {$used_given ? " (not listed as used)" : ""}]
+set connected_unlisted {}
+set full_groups {}
 foreach group [lsort -dictionary [dict keys $spare_cells]] {
   lappend numbers [scan [string range $group 7 end] %d]
   set tie_net [$block findNet ${group}_tie]
@@ -689,6 +733,7 @@ foreach group [lsort -dictionary [dict keys $spare_cells]] {
   set x_max -1e12
   set y_max -1e12
   set tie_cell 0
+  set unused_cells 0
   foreach inst [dict get $spare_cells $group] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -709,16 +754,55 @@ foreach group [lsort -dictionary [dict keys $spare_cells]] {
       continue
     }
     dict lappend found $kind $master
+    if {[dict exists $spares_used $name]} {
+      dict set spares_used $name 1
+      set untied 0
+      set driven {}
+      set open_pin ""
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL"} {
+            lappend spare_faults "$name input $pin on no net"
+          } elseif {$net ne $tie_net} {
+            incr untied
+          }
+        }
+        if {[$iterm isOutputSignal]} {
+          if {$net eq "NULL"} {
+            set open_pin $pin
+          } elseif {[string match spare_g*_tie [$net getName]]} {
+            lappend spare_faults "$name output $pin drives the tie net [$net getName]"
+          } else {
+            lappend driven $pin
+          }
+        }
+      }
+      if {$untied == 0 && [llength $driven] == 0} {
+        lappend spare_faults "$name is listed as used but unused, every input on the tie net and its output open"
+      } elseif {[llength $driven] == 0} {
+        lappend spare_faults "$name is listed as used but its output $open_pin is open"
+      }
+      continue
+    }
+    incr unused_cells
+    set connected 0
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
         set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
-        lappend spare_faults "$name input $pin on $net_name, not the group's tie net"
+        lappend spare_faults "$name input $pin on $net_name, not the group's tie net$unlisted_note"
+        set connected 1
       }
       if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        lappend spare_faults "$name output $pin drives net [$net getName]"
+        lappend spare_faults "$name output $pin drives net [$net getName]$unlisted_note"
+        set connected 1
       }
+    }
+    if {$connected} {
+      lappend connected_unlisted $name
     }
   }
   if {!$tie_cell} {
@@ -730,7 +814,16 @@ foreach group [lsort -dictionary [dict keys $spare_cells]] {
       lappend spare_faults "spare group $group short of $kind ($have of $wanted ${cell}_ASAP7_75t_R)"
     }
   }
-  lappend group_boxes [list $x_min $y_min $x_max $y_max]
+  if {$unused_cells > 0} {
+    lappend group_boxes [list $x_min $y_min $x_max $y_max]
+  } else {
+    lappend full_groups $group
+  }
+}
+dict for {name seen} $spares_used {
+  if {!$seen} {
+    lappend spare_faults "$name is listed as used but not in the layout"
+  }
 }
 
 # spare groups are numbered from 0 in the order they were made, so a gap is a removed group
@@ -747,18 +840,25 @@ if {[llength $skipped] > 0} {
 }
 set shown 0
 foreach fault $spare_faults {
-  if {[incr shown] <= 12} {
+  if {[incr shown] <= 20} {
     fail $fault
   }
 }
-if {$shown > 12} {
-  fail "[expr {$shown - 12}] more spare faults"
+if {$shown > 20} {
+  fail "[expr {$shown - 20}] more spare faults"
+}
+if {[llength $connected_unlisted] > 0} {
+  puts "     [llength $connected_unlisted] spares connected and not listed as used: [join $connected_unlisted {, }]"
+}
+if {[llength $full_groups] > 0} {
+  puts "     groups with every cell used, left out of the reach: [join $full_groups {, }]"
 }
 set spare_count [tcl::mathop::+ 0 {*}[lmap cells [dict values $spare_cells] {llength $cells}]]
+set used_text [expr {$used_given ? ", but for [dict size $spares_used] listed as used and connected" : ""}]
 if {[dict size $spare_cells] == 0} {
   fail "no spare group found"
 } elseif {[llength $spare_faults] == 0} {
-  pass "[dict size $spare_cells] spare groups, $spare_count cells, each group with its full mix, inputs tied and outputs open"
+  pass "[dict size $spare_cells] spare groups, $spare_count cells, each group with its full mix, inputs tied and outputs open$used_text"
 } else {
   puts "     [dict size $spare_cells] spare groups, $spare_count cells"
 }

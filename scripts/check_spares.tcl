@@ -59,10 +59,17 @@ proc read_spares {file {positions {}}} {
 }
 
 # differences from the reference
-proc compare {reference stage} {
+# a spare in used, the spares that a metal-only change connected, may differ in the nets of its
+# inputs and outputs, and must differ there, while the rest is held as for every spare
+proc compare {reference stage {used {}}} {
   lassign $reference spares ties
   lassign $stage found found_ties others
   set differences {}
+  foreach name [dict keys $used] {
+    if {![dict exists $spares $name]} {
+      lappend differences "$name is listed as used but is no spare of the reference"
+    }
+  }
   dict for {name want} $spares {
     if {![dict exists $found $name]} {
       if {[dict exists $others $name]} {
@@ -87,6 +94,12 @@ proc compare {reference stage} {
     }
     if {![dict get $have dont_touch]} {
       lappend differences "$name has lost dont_touch"
+    }
+    if {[dict exists $used $name]} {
+      if {[dict get $have inputs] eq [dict get $want inputs] && [dict get $have outputs] eq [dict get $want outputs]} {
+        lappend differences "$name is listed as used but wired as in the reference"
+      }
+      continue
     }
     dict for {pin net} [dict get $want inputs] {
       set now [expr {[dict exists $have inputs $pin] ? [dict get $have inputs $pin] : "no pin"}]
@@ -133,7 +146,10 @@ proc count_kinds {spares} {
 }
 
 # reference
-set reference_file $build/3_spares.odb
+# the spare stage's database, or with SPARES_REFERENCE any database with the spares as placed,
+# such as the released layout that a metal-only change starts from
+set reference_file [expr {[info exists ::env(SPARES_REFERENCE)] ? $::env(SPARES_REFERENCE) : "$build/3_spares.odb"}]
+set reference_name [expr {[info exists ::env(SPARES_REFERENCE)] ? $reference_file : "3_spares"}]
 if {![file exists $reference_file]} {
   puts "check_spares: FAIL, $reference_file is missing"
   exit 1
@@ -151,9 +167,56 @@ dict for {name want} $reference_spares {
 }
 set failures 0
 
+# spares used by a metal-only change
+# SPARES_USED names the list that the metal-only stage writes, one spare a line
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set used_file $::env(SPARES_USED)
+  if {![file exists $used_file]} {
+    puts "check_spares: FAIL, $used_file is missing"
+    exit 1
+  }
+  set handle [open $used_file]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {![regexp {^spare_g\d+_[a-z0-9]+_\d+$} $name] || [dict exists $used $name]} {
+      puts "check_spares: FAIL, line $number of $used_file names no spare or one named before: $line"
+      exit 1
+    }
+    dict set used $name 1
+  }
+  close $handle
+  puts "check_spares: [dict size $used] spares listed as used in $used_file"
+}
+
+# spare connected as the metal-only stage connects one, every input off its tie net and the
+# output on a new net
+proc connect_spare {block inst output} {
+  regexp {^(spare_g\d+)_} [$inst getName] -> group
+  set tie_net [$block findNet ${group}_tie]
+  $tie_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect [[$block findBTerm scan_en] getNet]
+    }
+  }
+  [$inst findITerm Y] connect [odb::dbNet_create $block $output]
+  $inst setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+}
+
 # damaged copies
 # with SPARES_DAMAGE set to a folder, copies of the latest stage's database, each damaged once,
-# are written there and judged instead, and each must be caught at its own spare
+# are written there and judged instead, and each must be caught at its own spare. The last four
+# are judged with spares listed as used, each connected in the copy unless the damage is that it
+# is not: a listed spare that must pass, a listed spare moved, a connected spare left off the
+# list and a listed spare left unconnected. A listed spare must never be reported for its
+# connections.
 if {[info exists ::env(SPARES_DAMAGE)]} {
   set folder $::env(SPARES_DAMAGE)
   file mkdir $folder
@@ -164,19 +227,23 @@ if {[info exists ::env(SPARES_DAMAGE)]} {
     }
   }
   set damages {
-    removed spare_g10_inv_1 "removed"
-    moved spare_g11_nand2_0 "moved from"
-    turned spare_g12_nor3_0 "orientation"
-    swapped spare_g13_inv_0 "swapped for INVx1_ASAP7_75t_L"
-    resized spare_g14_nand2_0 "swapped for NAND2x2_ASAP7_75t_R"
-    reconnected spare_g15_and3_0 "input B moved from"
-    renamed spare_g16_xor2_0 "renamed to"
-    untouched spare_g17_or2_0 "has lost dont_touch"
+    removed spare_g10_inv_1 "removed" {}
+    moved spare_g11_nand2_0 "moved from" {}
+    turned spare_g12_nor3_0 "orientation" {}
+    swapped spare_g13_inv_0 "swapped for INVx1_ASAP7_75t_L" {}
+    resized spare_g14_nand2_0 "swapped for NAND2x2_ASAP7_75t_R" {}
+    reconnected spare_g15_and3_0 "input B moved from" {}
+    renamed spare_g16_xor2_0 "renamed to" {}
+    untouched spare_g17_or2_0 "has lost dont_touch" {}
+    used spare_g18_nand2_0 "" {spare_g18_nand2_0}
+    used_moved spare_g19_nand2_0 "moved from" {spare_g19_nand2_0}
+    unlisted spare_g20_nand2_0 "input A moved from" {spare_g18_nand2_0}
+    listed_unused spare_g21_nand2_0 "listed as used but wired as in the reference" {spare_g21_nand2_0}
   }
   puts "check_spares: damaged copies of $base in $folder, judged against $reference_file"
   set missed 0
   set caught 0
-  foreach {damage name expected} $damages {
+  foreach {damage name expected listed} $damages {
     set db [odb::dbDatabase_create]
     odb::read_db $db $base
     set block [[$db getChip] getBlock]
@@ -190,6 +257,13 @@ if {[info exists ::env(SPARES_DAMAGE)]} {
     # dont_touch refuses every edit, so it is cleared for the edit and set again after it
     regexp {^(spare_g\d+)_} $name -> group
     set tie_net [$block findNet ${group}_tie]
+    set copy_used $used
+    foreach spare $listed {
+      dict set copy_used $spare 1
+      if {$damage ne "listed_unused"} {
+        connect_spare $block [$block findInst $spare] damage_${damage}_output
+      }
+    }
     $tie_net setDoNotTouch 0
     $inst setDoNotTouch 0
     lassign [$inst getLocation] x y
@@ -197,7 +271,7 @@ if {[info exists ::env(SPARES_DAMAGE)]} {
       removed {
         odb::dbInst_destroy $inst
       }
-      moved {
+      moved - used_moved {
         $inst setPlacementStatus PLACED
         set site [[lindex [$block getRows] 0] getSite]
         $inst setLocation [expr {$x + 2 * [$site getWidth]}] $y
@@ -222,6 +296,9 @@ if {[info exists ::env(SPARES_DAMAGE)]} {
       renamed {
         $inst rename spare_damage_xor2
       }
+      unlisted {
+        connect_spare $block $inst damage_unlisted_own_output
+      }
     }
     $tie_net setDoNotTouch 1
     if {$damage ni {removed untouched}} {
@@ -230,12 +307,27 @@ if {[info exists ::env(SPARES_DAMAGE)]} {
     set copy $folder/$damage.odb
     odb::write_db $db $copy
     odb::dbDatabase_destroy $db
-    set differences [compare $reference [read_spares $copy $positions]]
+    set differences [compare $reference [read_spares $copy $positions] $copy_used]
     file delete $copy
     set hits [lsearch -all -inline -glob $differences "$name *$expected*"]
-    if {[llength $hits] > 0 && [llength $differences] > 0} {
+    set stray {}
+    foreach spare $listed {
+      lappend stray {*}[lsearch -all -inline -regexp $differences "^$spare (input|output) "]
+    }
+    if {$expected eq ""} {
+      if {[llength $differences] == 0} {
+        puts "ok   damage $damage passed as it must: $name connected and listed as used"
+        incr caught
+      } else {
+        puts "FAIL damage $damage: $name connected and listed as used, differences: [lrange $differences 0 4]"
+        incr missed
+      }
+    } elseif {[llength $hits] > 0 && [llength $stray] == 0} {
       puts "ok   damage $damage caught: [lindex $hits 0]"
       incr caught
+    } elseif {[llength $stray] > 0} {
+      puts "FAIL damage $damage: a listed spare differs in its connections: [lindex $stray 0]"
+      incr missed
     } else {
       puts "FAIL damage $damage of $name not caught, differences: [lrange $differences 0 4]"
       incr missed
@@ -260,7 +352,7 @@ foreach stage $stages {
     continue
   }
   set found [read_spares $file $positions]
-  set differences [compare $reference $found]
+  set differences [compare $reference $found $used]
   dict set counts $stage [count_kinds [lindex $found 0]]
   if {[file mtime $file] < [file mtime $reference_file]} {
     puts "note $stage: $file is older than $reference_file"
@@ -274,8 +366,10 @@ foreach stage $stages {
   if {$shown > 20} {
     puts "FAIL $stage: [expr {$shown - 20}] more differences"
   }
-  if {[llength $differences] == 0} {
-    puts "ok   $stage: every spare as in 3_spares, by name, master, place, orientation, tie net and dont_touch"
+  if {[llength $differences] == 0 && [dict size $used] == 0} {
+    puts "ok   $stage: every spare as in $reference_name, by name, master, place, orientation, tie net and dont_touch"
+  } elseif {[llength $differences] == 0} {
+    puts "ok   $stage: every spare as in $reference_name, by name, master, place, orientation, tie net and dont_touch, and the [dict size $used] listed as used differ only in their connections"
   }
   incr failures [llength $differences]
 }
