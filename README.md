@@ -51,19 +51,25 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 ## Building and testing
 
-The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, ImageMagick (for the README's picture only), Python 3, GNU make and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Every build writes under `build/`.
+The project needs the machine's `signoff` command (the sign-off tool; only its SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, ImageMagick (for the README's picture only), Python 3, GNU make, xz and GNU patch, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Every build writes under `build/`.
 
 The test command of every landing is
 
     make ci
 
-It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks, the step-latency and four-state simulations with their self-tests, and the flow through placement followed by the floorplan check and its self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed.
+It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed.
 
 The whole sign-off is
 
     make signoff
 
-It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check and the flow's power report, each with its self-test. It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` it took 5 h 22 min in release-1.1 on 8 threads (4 h 10 min in release-1.0): 4 h 6 min for the layout, most of it in the two detailed routes (about 43 GB of memory), and 77 minutes for the sign-off command beside the project's checks.
+It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes) and the hand-off views, then runs the sign-off command on the routed design in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check, the flow's power report, the spares at every stage and the reach of release 1.2.1 on the final layout, each with its self-test, and the release archive (below). It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` it took 5 h 22 min in release-1.1 on 8 threads (4 h 10 min in release-1.0): 4 h 6 min for the layout, most of it in the two detailed routes (about 43 GB of memory), and 77 minutes for the sign-off command beside the project's checks.
+
+The detailed router does not repeat exactly between builds, so a rebuild is never the released layout. A release run therefore packs its final database into `release/` (`make archive`, xz, 30.4 MB for release-1.1's layout) with a manifest of SHA-256 sums and sizes of the archive, the GDS and every view, and reads it back equal to the release database in a fresh session (`make archive-check`). The archive and the manifest are committed from the release run. Once they are, `make signoff` checks the archive's sums in place of packing, and runs release 1.2.1 from the archive after release 1.2 (`make signoff-1.2.1`, which alone needs no rebuild of release 1.2). The LEF depends only on the outline, the pins and the grid, so `release/tmr.lef` is committed and the command's rebuilt item holds every build to it.
+
+Releases are rebuilt by checking out their commit and running `make signoff`: release 1.0 at 2ee3c4a, release 1.1 at 9f7ae13. A rebuild gives a layout that differs from the released one within the router's spread (about 5 ps of setup).
+
+Release 1.2.1 is kept as patches in `eco/patches` (RTL, documents, bench), which `make eco-copy` applies to a copy of the project in `build/eco/project`, so that the committed RTL, bench and cases stay release 1.2's. Its gate-level change is a list of spare connections (`eco/metal/connections.tsv`), which `make eco-metal` applies to release 1.2's archived database, refusing any other start, with only the changed nets routed again. `signoff/tmr-eco.toml` is its own configuration, with the same limits, a `[frozen]` table that starts at the archive, and the patched RTL synthesised afresh (`make eco-synth`) for the equivalence item.
 
 Other targets:
 
@@ -73,12 +79,16 @@ Other targets:
 | `make sim` | builds the bench with Verilator and runs every run |
 | `make latency`, `make fourstate` | the step-latency check and the four-state Icarus simulation |
 | `make sram-clock`, `make sram-duty` | the four-state check of every SRAM's enable and gated clock from reset, and each SRAM's `ce` duty on the workload with the SRAM power that it implies |
-| `make power` | power of the final layout on the workload by group, from a gate-level simulation of the final netlist |
-| `make synth floorplan pdn scan place` | the front-end stages, each saving its database |
+| `make power` | power of the final layout on the workload by group, the spares among them, from a gate-level simulation of the final netlist |
+| `make synth floorplan pdn scan spares place` | the front-end stages, each saving its database |
 | `make cts route eco finish` | clock tree, routing, the ECO stage (threshold swaps, then buffers for hold, slew and load with the changed nets routed again), fill, GDS and the final netlist |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with per-layer obstructions that leave the keep-out free, Liberty for the functional and the shift mode at SS and at FF (each from a session with only its corner loaded), netlist, SPEF and a boundary SDC for each mode |
 | `make read-views`, `make read-views-selftest` | the views read back as the parent level reads them, and the read-back's test on bad copies |
 | `make final-check backend-checks backend-checks-selftest scan-shift-selftest` | the project's checks of the final layout and their self-tests |
+| `make check-spares check-spare-reach` | the spares of every stage against the spare stage, and release 1.2.1's needs from the groups within 20 um, each with a self-test |
+| `make archive archive-check archive-open` | the release archive and manifest, its read-back, and the database unpacked for a metal-only change |
+| `make eco-copy eco-function eco-quality eco-mutants eco-synth` | the project with release 1.2.1's patches, the command's design and bench items on it, its coverage and mutants, the bench against mutants of the change alone, and the patched RTL's synthesis |
+| `make eco-metal signoff-1.2.1` | the metal-only change on the archive, and release 1.2.1's whole sign-off |
 | `make layout-picture` | the picture above, from the final database |
 
 ## Documents
