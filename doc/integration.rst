@@ -37,6 +37,8 @@ Hand-off views
      - ``tmr_SS.lib``, ``tmr_FF.lib``, ``tmr_shift_SS.lib``, ``tmr_shift_FF.lib``
      - Liberty for the functional and the shift mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
 
+The abstract depends only on the outline, the pins and the grid, so it is the same for every build of a release: ``release/tmr.lef`` is committed, and the sign-off command's rebuilt item holds each build's ``tmr.lef`` to it. The two builds of release 1.1 (release-1.1 and eco-6) wrote byte-identical abstracts. The other views carry figures that move with the detailed route by fractions of a picosecond, so a rebuild does not give them again. From release 1.2 on, the release run's final database is packed into ``release/`` with a manifest of the SHA-256 sum and size of the archive, the GDS and every view, and the release record gives the same sums. A view whose sum differs from the manifest's is not the released one.
+
 The abstract is written from the database, not by the stock abstract writer, which covered the keep-out. Every routing and cut layer from M1 to V8 is obstructed over the whole face, less the keep-out and less the signal pins' shapes. M9 holds only the VDD and VSS straps, which are the supply pins, and is left open between them. The outline less the keep-out is an L-shaped polygon on the ``OVERLAP`` layer. It stands last in the ``OBS`` section because the kit's technology LEF defines no ``OVERLAP`` layer, and OpenROAD drops every obstruction that follows an undefined layer in the same section.
 
 Each Liberty view is written by ``write_timing_model`` from the mode's boundary SDC without its ``set_driving_cell``, so that the parent adds its own driver once, and with the flow's derates (5% on-chip variation, 10% on the SRAMs), which the model then carries. The writer's cell area and supply pins are replaced, so each view gives the die area (52,617.704 um²) as its area, a ``voltage_map``, and ``VDD`` and ``VSS`` as ``pg_pin`` groups. There is no typical-corner view.
