@@ -360,22 +360,35 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.
 
 # detailed route of what changed. A pin without an access point (DRT-1231) stops the router on a
 # net that no change touched (eco-1); that net loses its wire too and the route is tried again.
+# The error returns only its code, so the pin is read from the router's own messages, which are
+# caught for that and printed after each attempt.
 if {[llength $touched] > 0} {
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
+    utl::redirectStringBegin
+    set failed [catch {
       detailed_route \
         -output_drc $reports/5_eco_drc.rpt \
         -output_maze $build/5_eco_maze.log \
         -drc_report_iter_step 10 \
         -droute_end_iter 25 \
         -verbose 1
-    } message]} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    } message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin_name]} {
       error "eco cells: detailed routing stopped: $message"
     }
-    regsub -all {\\} $pin_name {} pin_name
-    set pin [get_pins $pin_name]
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco cells: detailed routing stopped at $pin_name, whose instance is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     puts "eco cells: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
