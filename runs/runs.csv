@@ -46,3 +46,6 @@ release-1.1,2026-12-27,9f7ae13,signoff,30.7,0.0,5.7,0,0,15326.8,122025
 drc-seeds-1,2026-12-27,9f7ae13,drc (further seeds on release-1.1),-,-,-,-,0,-,-
 eco-6,2026-12-27,b7e541a,signoff (from the ECO stage on release-1.1's routed database),30.5,0.0,8.2,-,0,15327.9,122040
 hold-chains-1,2026-12-27,9f7ae13,report (hold buffer chains on release-1.1 and on release-1.0 rebuilt to its routing stage),-,-,-,-,-,-,-
+spares-1,2026-12-27,690c095,place (spare groups),10.1,0.0,-11.3,-,-,14346.6,113051
+spares-1,2026-12-27,690c095,cts (spare groups),10.1,0.0,9.6,-,-,15176.0,119987
+spares-1,2026-12-27,690c095,route (detailed; extracted before the ECO),24.9,0.0,3.9,0,0,-,-
