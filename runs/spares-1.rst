@@ -94,3 +94,19 @@ The ECO's first part balanced the extracted ``clk`` tree from 68.5 to 45.3 ps at
     Error: eco_cells.tcl, 384 eco cells: detailed routing stopped: DRT-1231
 
 ``res_data[0]`` is on a leaf of ``scan_en`` (``net2856``, 67 pins) that no change touched. The stage has a retry for this case, which routes the named pin's net again, but it read the pin from the error's message, and this OpenROAD returns only the code ``DRT-1231`` there, so the retry never started. Commit 7e2b463 catches the router's own messages around the call and reads the pin from them; a session that raised the same error read ``net2856`` from them. The ECO stage was then run again from the routing stage's database.
+
+ECO stage, second and third tries
+---------------------------------
+
+With 7e2b463 the retry started, and the router stopped on one SE pin after another, each on a net of the ``scan_en`` tree that no change touched, and each passed once its net had lost its wire::
+
+    [ERROR DRT-1231] Pin res_data\[0\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_window_ingest.gen_window.second_part\[117\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_window_store.list_data1\[327\]$_DFF_P_/SE does not have access point
+
+The third attempt was the last that the stage allowed. None of the three flops stands near the five new buffers: ``res_data[0]`` is at (134.5, 39.7), the buffers at y 96.7 to 138.0. Commit b2d9691 lets the first stop on an SE pin route all 202 nets with an SE load again, and allows four attempts. In its run the second attempt routed those nets for 35 minutes and then stopped on a scan input::
+
+    eco cells: attempt 1 stopped at res_data\[0\]$_DFFE_PP_/SE, 202 nets routed again
+    eco cells: attempt 2 stopped at gen_engine\[4\].u_cost_engine.tree_values\[51\]$_SDFF_PN0_/SI, 1 nets routed again
+
+Every net that lost its wire puts the pins of all its cells before the router again, so routing the scan_en tree again brought 12,593 more pins to it, and one of them, on a chain net, had no access point either. eco-1 saw the same error on a D pin and the same spread when the nets of nearby cells were routed again. Release-1.1's ECO, on a layout without spares, routed its 89 nets with no such stop. Why the router finds no access point on pins that the main detailed route reached was not traced. No spare cell stands within 1 um of ``res_data[0]``; the cells around the other three pins were not looked at.

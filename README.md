@@ -1,6 +1,6 @@
 # KARAWANKS-TMR
 
-KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with illumination compensation. For each luma coding unit of 8x8 to 16x16 samples it refines the signaled merge vector of each active reference list by a diamond and cross search within ±8 samples, costing each offset by the sum of absolute differences over an L-shaped template, mean-removed when the CU's illumination compensation flag is set. Its results equal those of the reference model in `model/` bit for bit. The block is a flat ASAP7 macro, `tmr`, with eight cost engines and nine `fakeram7_64x256` SRAMs, built for a 1.0625 GHz core clock.
+KARAWANKS-TMR is a decoder-side template-matching motion refinement engine with illumination compensation. For each luma coding unit of 8x8 to 16x16 samples it refines the signaled merge vector of each active reference list by a diamond and cross search within ±8 samples, costing each offset by the sum of absolute differences over an L-shaped template, mean-removed when the CU's illumination compensation flag is set. Its results equal those of the reference model in `model/` bit for bit. The block is a flat ASAP7 macro, `tmr`, with eight cost engines and nine `fakeram7_64x256` SRAMs, built for a 1.0625 GHz core clock. From release 1.2 it also carries groups of spare cells, so that it can be mended by a change to metal and vias alone.
 
 ![Routed layout](doc/layout.png)
 
@@ -9,6 +9,10 @@ The picture shows the routed block of release 1.1 (release-1.1, commit 9f7ae13):
 **Status: release 1.1 signed off.** Release 1.1 is the release run release-1.1 (runs/release-1.1.rst), `make signoff` from an empty `build/` on a fresh clone of commit 9f7ae13, which ended with SIGNOFF PASS from the sign-off command, 27 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing. Release 1.1 adds a clock gate in front of each SRAM, a balanced clock tree, a routing stage judged on a full global route with capacitance factors by layer, an ECO that keeps more setup and gives LVT cells back to RVT, power read in the flow, and `scan_en` timed in the shift mode. It met its power, clock, setup and IR targets; two targets of its plan are missed by it and listed below with their figures: hold at FF is +5.7 ps against the 6 ps kept for the chip's flat timing, and the routing stage's estimate lies more than 25 ps from the detailed route. Commit b7e541a gives the ECO a hold guard of 1.5 ps for that miss: `make signoff` of b7e541a, started from the ECO stage on release-1.1's routed database, ended with SIGNOFF PASS, 27 checks passed, every project check passing and hold at FF +8.2 ps (eco-6, runs/eco-6.rst). No release run of b7e541a from an empty `build/` has been made. The first release run of 1.1 (release-1.1a, commit 31b1536) failed two items of the command, which commits d4211fb and cc0539f mended.
 
 Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13 and running `make signoff`. Later commits carry the ECO's hold guard, so from the ECO stage on they build a layout that differs from release-1.1's by the guard's extra buffers (eco-6).
+
+**Release 1.2: built once, not yet released or signed off.** Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area) and nothing else to the design (doc/floorplan.rst, Spare cells), and keeps its released layout in `release/` for such changes. Its layout was built once, in the development run spares-1 (runs/spares-1.rst), from release-1.1's databases up to the scan stage, whose inputs are unchanged. There the structure, crossings and equivalence items of the sign-off command and its early check passed on the placed database with spares, every row site lay within 14.32 um of a group, release 1.2.1's cells were found within 20 um of the logic that it changes, the routing stage met its correlation target against the route that the router followed for the first time (24.4 ps), and the ECO stage's detailed route stopped on pins without access points until commits 7e2b463 and b2d9691 mended its retry (below). No release run from an empty `build/` has been made, so release 1.2 is not signed off and `release/` holds only the committed LEF.
+
+**Release 1.2.1: ready, not run.** The change that makes the framing error counters saturate and `ID` read 0x544D5202 is kept as patches in `eco/patches` with its bench run and eleven mutants of its own (all caught), a list of 22 spare connections from four groups, a metal-only stage that refuses any start but release 1.2's recorded archive, its own sign-off configuration and the whole sequence (`make signoff-1.2.1`). On a placed stand-in with spares the equivalence item proved all 12,189 registers against the patched RTL synthesised afresh, the unchanged netlist failed on the 34 changed registers, and the steps that need no routed layout passed (9 of 9). Its runs need release 1.2's archive.
 
 The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them: the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.1), and further seeds on the release-1.1 layout raised that to 355 of 552 windows (64.3%) (drc-seeds-1); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only and without the `scan_out` ports, and 86 of 40,212 compare points of release-1.1 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -40,6 +44,13 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (release-1.1, 9f7ae13) |
 | coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (release-1.1, 9f7ae13) |
 | CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 662 s on a fresh clone of 25959a5 with an empty HOME, 13 of 13 steps, the lock item passing (674 s at 3cbdb01, 709 s at ec1ba32) |
+
+## Open items of release 1.2
+
+- No release run of release 1.2 from an empty `build/` has been made, so it is not signed off, and its archive is not in `release/`. Release 1.2.1's runs wait for that archive.
+- The ECO stage's detailed route in spares-1 stopped on pins without access points (DRT-1231) on nets that no change touched: three SE pins of `scan_en` nets in turn, then, once every `scan_en` net was routed again (b2d9691), a scan input (runs/spares-1.rst). Each pin passed once its own net had lost its wire. The cause in the router was not traced, and the stage's retry must route the release layout's ECO before the release run can pass.
+- The spares take 1.7% of the cell area where the plan gave about 1%, since the 15 um reach needs 103 groups and a group of the planned mix covers 2.54 um².
+- The routing stage's correlation target: spares-1 met it against the route that the router followed (24.4 ps) and missed it against the last full global route (68.4 ps); release-1.1's miss below stands until a release run gives its figures.
 
 ## Open items of release 1.1
 
