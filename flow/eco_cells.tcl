@@ -361,27 +361,12 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.
 # detailed route of what changed. A pin without an access point (DRT-1231) stops the router on a
 # net that no change touched (eco-1); that net loses its wire too and the route is tried again.
 # The error returns only its code, so the pin is read from the router's own messages, which are
-# caught for that and printed after each attempt. In spares-1 the router stopped on the SE pins
-# of three flops in turn, each on a net of the scan_en tree that no change touched, and each
-# passed once its net had lost its wire, so the first SE pin that stops it takes every net with
-# an SE load with it.
-proc scan_enable_nets {} {
-  global block
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
+# caught for that and printed after each attempt. In spares-1 the router stopped on three SE pins
+# in turn, each on a scan_en net that no change touched and each passed once its own net had lost
+# its wire. Routing the whole scan_en tree again at the first stop brought its 12,593 pins to the
+# router, which stopped on a scan input and then left 497 markers in the channel, so only the
+# named pin's net is routed again, for up to eight attempts.
 if {[llength $touched] > 0} {
-  set scan_enable_routed 0
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {
@@ -395,7 +380,7 @@ if {[llength $touched] > 0} {
     set output [utl::redirectStringEnd]
     puts $output
     if {!$failed} break
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin_name]} {
+    if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin_name]} {
       error "eco cells: detailed routing stopped: $message"
     }
     set slash [string last / $pin_name]
@@ -407,17 +392,10 @@ if {[llength $touched] > 0} {
     if {$inst eq "NULL"} {
       error "eco cells: detailed routing stopped at $pin_name, whose instance is not in the database"
     }
-    set terminal [string range $pin_name [expr {$slash + 1}] end]
-    set nets [list [[$inst findITerm $terminal] getNet]]
-    if {$terminal eq "SE" && !$scan_enable_routed} {
-      set nets [scan_enable_nets]
-      set scan_enable_routed 1
-    }
-    puts "eco cells: attempt $attempt stopped at $pin_name, [llength $nets] nets routed again"
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco cells: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }

@@ -110,3 +110,11 @@ The third attempt was the last that the stage allowed. None of the three flops s
     eco cells: attempt 2 stopped at gen_engine\[4\].u_cost_engine.tree_values\[51\]$_SDFF_PN0_/SI, 1 nets routed again
 
 Every net that lost its wire puts the pins of all its cells before the router again, so routing the scan_en tree again brought 12,593 more pins to it, and one of them, on a chain net, had no access point either. eco-1 saw the same error on a D pin and the same spread when the nets of nearby cells were routed again. Release-1.1's ECO, on a layout without spares, routed its 89 nets with no such stop. Why the router finds no access point on pins that the main detailed route reached was not traced. No spare cell stands within 1 um of ``res_data[0]``; the cells around the other three pins were not looked at.
+
+The third attempt of that run routed on and converged at 497 markers from its fourth pass to its 25th, most of them spacing and shorts between the rerouted ``scan_en`` nets and their neighbours in the channel (``net2817``, ``net2819``, ``net2822`` at x 49 to 52 um)::
+
+    eco cells: 497 markers and 0 unrouted nets after detailed routing
+
+The stage stopped, as it must on any marker, and the run ended there, with no final layout; the finishing stage, the views and the sign-off command were not run on spares-1. The rule of b2d9691 is therefore taken back: the stage again routes only the named pin's net, and allows eight attempts, since in the first run each stop cost three to six minutes and each named pin passed on the next attempt. That form has not yet been run to the end.
+
+What this run leaves for the next: the ECO's detailed route on spares-1's routed database (``5_route.odb``, kept in the build folder of this run) must end clean before a release run is started.

@@ -10,7 +10,7 @@ The picture shows the routed block of release 1.1 (release-1.1, commit 9f7ae13):
 
 Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13 and running `make signoff`. Later commits carry the ECO's hold guard, so from the ECO stage on they build a layout that differs from release-1.1's by the guard's extra buffers (eco-6).
 
-**Release 1.2: built once, not yet released or signed off.** Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area) and nothing else to the design (doc/floorplan.rst, Spare cells), and keeps its released layout in `release/` for such changes. Its layout was built once, in the development run spares-1 (runs/spares-1.rst), from release-1.1's databases up to the scan stage, whose inputs are unchanged. There the structure, crossings and equivalence items of the sign-off command and its early check passed on the placed database with spares, every row site lay within 14.32 um of a group, release 1.2.1's cells were found within 20 um of the logic that it changes, the routing stage met its correlation target against the route that the router followed for the first time (24.4 ps), and the ECO stage's detailed route stopped on pins without access points until commits 7e2b463 and b2d9691 mended its retry (below). No release run from an empty `build/` has been made, so release 1.2 is not signed off and `release/` holds only the committed LEF.
+**Release 1.2: built once, not yet released or signed off.** Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area) and nothing else to the design (doc/floorplan.rst, Spare cells), and keeps its released layout in `release/` for such changes. Its layout was built once, in the development run spares-1 (runs/spares-1.rst), from release-1.1's databases up to the scan stage, whose inputs are unchanged. There the structure, crossings and equivalence items of the sign-off command and its early check passed on the placed database with spares, every row site lay within 14.32 um of a group, release 1.2.1's cells were found within 20 um of the logic that it changes, the routing stage met its correlation target against the route that the router followed for the first time (24.4 ps), and the ECO stage's detailed route stopped on pins without access points, so the run has no final layout (below). No release run from an empty `build/` has been made, so release 1.2 is not signed off and `release/` holds only the committed LEF.
 
 **Release 1.2.1: ready, not run.** The change that makes the framing error counters saturate and `ID` read 0x544D5202 is kept as patches in `eco/patches` with its bench run and eleven mutants of its own (all caught), a list of 22 spare connections from four groups, a metal-only stage that refuses any start but release 1.2's recorded archive, its own sign-off configuration and the whole sequence (`make signoff-1.2.1`). On a placed stand-in with spares the equivalence item proved all 12,189 registers against the patched RTL synthesised afresh, the unchanged netlist failed on the 34 changed registers, and the steps that need no routed layout passed (9 of 9). Its runs need release 1.2's archive.
 
@@ -48,7 +48,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 ## Open items of release 1.2
 
 - No release run of release 1.2 from an empty `build/` has been made, so it is not signed off, and its archive is not in `release/`. Release 1.2.1's runs wait for that archive.
-- The ECO stage's detailed route in spares-1 stopped on pins without access points (DRT-1231) on nets that no change touched: three SE pins of `scan_en` nets in turn, then, once every `scan_en` net was routed again (b2d9691), a scan input (runs/spares-1.rst). Each pin passed once its own net had lost its wire. The cause in the router was not traced, and the stage's retry must route the release layout's ECO before the release run can pass.
+- The ECO stage's detailed route in spares-1 stopped on pins without access points (DRT-1231) on nets that no change touched: three SE pins of `scan_en` nets in turn, each passing once its own net had lost its wire. Routing every `scan_en` net again at the first stop (b2d9691) ended at 497 router markers in the channel, so spares-1 has no final layout, and that rule was taken back: the stage now routes only the named pin's net again, for up to eight attempts, which has not been run to the end (runs/spares-1.rst). The cause in the router was not traced. The ECO must route clean on spares-1's routed database before a release run is started.
 - The spares take 1.7% of the cell area where the plan gave about 1%, since the 15 um reach needs 103 groups and a group of the planned mix covers 2.54 um².
 - The routing stage's correlation target: spares-1 met it against the route that the router followed (24.4 ps) and missed it against the last full global route (68.4 ps); release-1.1's miss below stands until a release run gives its figures.
 
