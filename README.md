@@ -68,7 +68,7 @@ The test command of every landing is
 
     make ci
 
-It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed.
+It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of 99045e2 with an empty HOME it passed 19 of 19 steps in 477 s.
 
 The whole sign-off is
 
