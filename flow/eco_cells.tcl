@@ -360,15 +360,17 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.
 
 # detailed route of what changed. A pin without an access point (DRT-1231) stops the router on a
 # net that no change touched (eco-1); that net loses its wire too and the route is tried again.
-# The error returns only its code, so the pin is read from the router's own messages, which are
-# caught for that and printed after each attempt. In spares-1 the router stopped on three SE pins
-# in turn, each on a scan_en net that no change touched and each passed once its own net had lost
-# its wire. Routing the whole scan_en tree again at the first stop brought its 12,593 pins to the
-# router, which stopped on a scan input and then left 497 markers in the channel, so only the
-# named pin's net is routed again, for up to eight attempts.
+# The error returns only its code, so the pins are read from the router's own messages, which
+# are teed for that into a string as they are printed. In spares-1 the router stopped on three SE
+# pins in turn, each on a scan_en net that no change touched and each passed once its own net had
+# lost its wire. Routing the whole scan_en tree again at the first stop brought its 12,593 pins to
+# the router, which stopped on a scan input and then left 497 markers in the channel, so only the
+# named pins' nets are routed again. Workers run in parallel, so one attempt can name two pins
+# before it stops (spares-1, second try): every pin named loses its net's wire, for up to twelve
+# attempts.
 if {[llength $touched] > 0} {
   for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
+    utl::teeStringBegin
     set failed [catch {
       detailed_route \
         -output_drc $reports/5_eco_drc.rpt \
@@ -377,25 +379,28 @@ if {[llength $touched] > 0} {
         -droute_end_iter 25 \
         -verbose 1
     } message]
-    set output [utl::redirectStringEnd]
-    puts $output
+    set output [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt >= 8 || ![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin_name]} {
+    set pin_names [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$message\n$output"]]
+    if {$attempt >= 12 || [llength $pin_names] == 0} {
       error "eco cells: detailed routing stopped: $message"
     }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco cells: detailed routing stopped at $pin_name, whose instance is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco cells: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach line $pin_names {
+      regexp {Pin (\S+) does not} $line -> pin_name
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco cells: detailed routing stopped at $pin_name, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      puts "eco cells: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }

@@ -51,7 +51,7 @@ eco-metal-timing: $(METAL_BUILD)/release/6_final.odb
 
 # the same on the development result, placed or routed
 eco-metal-timing-dev:
-	@base=$$(ls $(METAL_BUILD)/dev/6_final.odb $(METAL_BUILD)/dev/4_place.odb 2> /dev/null | head -1); \
+	@base=; for f in $(METAL_BUILD)/dev/6_final.odb $(METAL_BUILD)/dev/4_place.odb; do if [ -f $$f ]; then base=$$f; break; fi; done; \
 	test -n "$$base" || { echo "metal: no development result in $(METAL_BUILD)/dev"; exit 1; }; \
 	spef=$${base%.odb}.spef; \
 	for mode in func shift; do \
@@ -67,7 +67,7 @@ eco-metal-timing-dev:
 METAL_SYNTH ?= build/eco/project/build/flow/1_synth.v
 
 eco-metal-equiv-dev:
-	@base=$$(ls $(METAL_BUILD)/dev/6_final.odb $(METAL_BUILD)/dev/4_place.odb 2> /dev/null | head -1); \
+	@base=; for f in $(METAL_BUILD)/dev/6_final.odb $(METAL_BUILD)/dev/4_place.odb; do if [ -f $$f ]; then base=$$f; break; fi; done; \
 	test -n "$$base" || { echo "metal: no development result in $(METAL_BUILD)/dev"; exit 1; }; \
 	signoff run signoff/tmr-eco.toml --only equiv -j $(METAL_THREADS) --out build/signoff/eco-equiv-dev \
 	  -D layout=$${base%.odb} -D synth=$(METAL_SYNTH) -D start=$(METAL_DEVELOPMENT_DATABASE) \
