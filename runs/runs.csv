@@ -50,3 +50,4 @@ spares-1,2026-12-27,690c095,place (spare groups),10.1,0.0,-11.3,-,-,14346.6,1130
 spares-1,2026-12-27,690c095,cts (spare groups),10.1,0.0,9.6,-,-,15176.0,119987
 spares-1,2026-12-27,690c095,route (detailed; extracted before the ECO),24.9,0.0,3.9,0,0,-,-
 spares-1,2026-12-27,b2d9691,eco (stopped: 497 router markers after the scan_en tree was routed again),26.6,0.0,6.1,-,497,-,-
+spares-1,2026-12-27,9a4e63e,eco (fourth try: three stops on DRT-1231; stopped by hand in its fourth attempt to free memory for the release run),-,-,-,-,-,-,-

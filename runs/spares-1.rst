@@ -117,4 +117,25 @@ The third attempt of that run routed on and converged at 497 markers from its fo
 
 The stage stopped, as it must on any marker, and the run ended there, with no final layout; the finishing stage, the views and the sign-off command were not run on spares-1. The rule of b2d9691 is therefore taken back: the stage again routes only the named pin's net, and allows eight attempts, since in the first run each stop cost three to six minutes and each named pin passed on the next attempt. That form has not yet been run to the end.
 
-What this run leaves for the next: the ECO's detailed route on spares-1's routed database (``5_route.odb``, kept in the build folder of this run) must end clean before a release run is started.
+ECO stage, fourth try, and what stops the router
+------------------------------------------------
+
+Commit 9a4e63e (the eight-attempt rule of 99045e2), ``flow/eco_cells.tcl`` alone, 8 threads, on the ECO's first part as kept in the build folder (``5_eco_swaps.odb``, written by the unchanged ``flow/eco.tcl``). The second part added the same five buffers, and the detailed route stopped on the same pins as before::
+
+    eco cells: attempt 1 stopped at res_data\[0\]$_DFFE_PP_/SE, net net2856 routed again
+    [ERROR DRT-1231] Pin u_window_ingest.gen_window.second_part\[117\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_window_store.list_data1\[327\]$_DFF_P_/SE does not have access point
+    eco cells: attempt 2 stopped at u_window_ingest.gen_window.second_part\[117\]$_DFF_P_/SE, net net2828 routed again
+    eco cells: attempt 3 stopped at u_window_store.list_data1\[327\]$_DFF_P_/SE, net net2831 routed again
+
+The second attempt named two pins, since the router's workers run in parallel, and the stage took only the first, so the third attempt stopped on the other. The fourth attempt then ran for about 20 minutes with no stop, past the point where the first three had stopped. It was stopped by hand before its end, because the release run of release 1.2, started beside it, had reached its own detailed route, and the two routers need about 42 GB each of the machine's 47. So this try, too, has no final layout; its log printed nothing of the fourth attempt, since the stage then held the router's messages until the attempt ended. Commit 2a10567 tees the messages to the log as they come and routes every named pin's net again, for up to twelve attempts.
+
+What the stops share was measured on the routed database with sessions of OpenROAD's Python interface (scripts kept out of the repository):
+
+- Pin access run again on the database after the threshold swaps gives every one of the 411,929 signal pins the same preferred access point as the routing stage's: the swaps change no access point.
+- The four pins named in spares-1 are all on ``SDFHx1_ASAP7_75t_L`` flops in the flipped orientation. The SE pin's shapes run from 0.211 to 1.25 um along the cell, and its preferred access point is at 0.225 um. The detailed router's workers are squares of 7 gcells (3.99 um) whose grid moves by 0, 2 and 5 gcells in its first three passes. For ``res_data[0]``, ``second_part[117]`` and ``list_data1[327]``, a worker boundary of the first pass crosses the cell 1.2 um in, between the access point and the pin's far end. ``tree_values[51]`` stopped in the third pass: its SI pin (0.461 to 0.59 um, access point at 0.495 um) is crossed by a boundary of that pass at 0.57 um.
+- The condition alone is far too common to be the cause: 27,483 pins lie across a boundary of the first pass with their preferred access point on one side. In the detailed router's source (worker set-up in OpenROAD), a worker takes a pin into a net when an end of the net's wire inside the worker, a wire cut at the worker's edge among them, touches the pin's shape. It stops with DRT-1231 when none of that pin's access points lies inside the worker. That reading, a net's own wire crossing the boundary on the pin's shape, was not counted on the database: the session that counts it was stopped for the release run's memory.
+
+So the stops come from where worker boundaries fall on long pins, and not from the spares. That fits three other observations. A pin passes once its net has lost its wire. The named pins lie far from the changes. Release-1.1's ECO, whose grid fell differently, did not stop. The rule stays to route the named pins' nets again.
+
+What this run leaves for the next: the ECO's detailed route on spares-1's routed database (``5_route.odb``, kept in the build folder of this run) has still not been run to its end. The release run of release 1.2 was started without it, on 9a4e63e, and moved to 2a10567 before its ECO stage (release-1.2).
