@@ -32,15 +32,46 @@ proc report_corners {label} {
 }
 report_corners "eco: routed"
 
-# the router's markers would need new wires, which this stage does not make
+# the router's leftover markers: the nets named in each marker lose their wires in the ECO's
+# second part and are routed again there with its changed nets. The list goes to that part in
+# 5_eco_marker_nets.txt; a marker that names no net (one between a cell and a macro alone) would
+# need a cell to move, which this stage does not do, so it stops there.
+set marker_nets {}
+set markers 0
 if {[file exists $reports/5_route_drc.rpt]} {
   set handle [open $reports/5_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  set report [read $handle]
   close $handle
-  if {$markers > 0} {
-    error "eco: the router left $markers markers"
+  set markers [regexp -all -line {^\s*violation type:} $report]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set named 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        if {[$block findNet $name] eq "NULL"} {
+          error "eco: a marker names net $name, which is not in the database"
+        }
+        if {$name ni $marker_nets} {
+          lappend marker_nets $name
+        }
+        incr named
+      }
+    }
+    if {$named == 0} {
+      error "eco: a marker of the router names no net: $line"
+    }
+  }
+  if {$markers > 0 && [llength $marker_nets] == 0} {
+    error "eco: the router left $markers markers, and no net could be read from them"
   }
 }
+set handle [open $build/5_eco_marker_nets.txt w]
+foreach name $marker_nets {
+  puts $handle $name
+}
+close $handle
+puts "eco: the router left $markers markers on [llength $marker_nets] nets, which the second part routes again[expr {[llength $marker_nets] ? ": [join $marker_nets { }]" : ""}]"
 
 # threshold swaps first
 # the three flavours of a cell share one layout, so a swap needs no new wire. Rebuffering on a

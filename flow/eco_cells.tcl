@@ -350,12 +350,28 @@ foreach inst $new {
     }
   }
 }
+# and the nets of the routing stage's leftover markers, which the ECO's first part listed
+set handle [open $build/5_eco_marker_nets.txt]
+set marker_names [split [string trim [read $handle]] "\n"]
+close $handle
+set marker_count 0
+foreach name $marker_names {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco cells: the marker net $name is not in the database"
+  }
+  incr marker_count
+  if {$net ni $touched} {
+    lappend touched $net
+  }
+}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco cells: [llength $touched] nets to route again"
+puts "eco cells: [llength $touched] nets to route again, $marker_count of them for the routing stage's markers"
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 # detailed route of what changed. A pin without an access point (DRT-1231) stops the router on a
