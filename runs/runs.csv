@@ -51,3 +51,5 @@ spares-1,2026-12-27,690c095,cts (spare groups),10.1,0.0,9.6,-,-,15176.0,119987
 spares-1,2026-12-27,690c095,route (detailed; extracted before the ECO),24.9,0.0,3.9,0,0,-,-
 spares-1,2026-12-27,b2d9691,eco (stopped: 497 router markers after the scan_en tree was routed again),26.6,0.0,6.1,-,497,-,-
 spares-1,2026-12-27,9a4e63e,eco (fourth try: three stops on DRT-1231; stopped by hand in its fourth attempt to free memory for the release run),-,-,-,-,-,-,-
+release-1.2a,2026-12-27,9a4e63e,route (detailed; extracted before the ECO; 1 marker left),28.4,0.0,3.1,0,1,-,-
+release-1.2a,2026-12-27,8b4fbbb,eco (stopped: 526 router markers after five attempts),25.0,0.0,7.6,-,526,-,-

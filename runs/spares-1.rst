@@ -134,8 +134,8 @@ What the stops share was measured on the routed database with sessions of OpenRO
 
 - Pin access run again on the database after the threshold swaps gives every one of the 411,929 signal pins the same preferred access point as the routing stage's: the swaps change no access point.
 - The four pins named in spares-1 are all on ``SDFHx1_ASAP7_75t_L`` flops in the flipped orientation. The SE pin's shapes run from 0.211 to 1.25 um along the cell, and its preferred access point is at 0.225 um. The detailed router's workers are squares of 7 gcells (3.99 um) whose grid moves by 0, 2 and 5 gcells in its first three passes. For ``res_data[0]``, ``second_part[117]`` and ``list_data1[327]``, a worker boundary of the first pass crosses the cell 1.2 um in, between the access point and the pin's far end. ``tree_values[51]`` stopped in the third pass: its SI pin (0.461 to 0.59 um, access point at 0.495 um) is crossed by a boundary of that pass at 0.57 um.
-- The condition alone is far too common to be the cause: 27,483 pins lie across a boundary of the first pass with their preferred access point on one side. In the detailed router's source (worker set-up in OpenROAD), a worker takes a pin into a net when an end of the net's wire inside the worker, a wire cut at the worker's edge among them, touches the pin's shape. It stops with DRT-1231 when none of that pin's access points lies inside the worker. That reading, a net's own wire crossing the boundary on the pin's shape, was not counted on the database: the session that counts it was stopped for the release run's memory.
+- The condition alone is far too common to be the cause: 27,483 pins lie across a boundary of the first pass with their preferred access point on one side. In the detailed router's source (worker set-up in OpenROAD), a worker takes a pin into a net when an end of the net's wire inside the worker, a wire cut at the worker's edge among them, touches the pin's shape. It stops with DRT-1231 when none of that pin's access points lies inside the worker. That reading was then checked on the routed databases (release-1.2a, What stops the router). The routing stage's router cuts a wire at its workers' boundaries and leaves the cut end there. All four pins have such an end of their own net's M2 wire on the pin's shape, beyond the line from the access point. ``scripts/eco_split_pins.py`` lists 60 such pins on this run's routed database, these four among them.
 
 So the stops come from where worker boundaries fall on long pins, and not from the spares. That fits three other observations. A pin passes once its net has lost its wire. The named pins lie far from the changes. Release-1.1's ECO, whose grid fell differently, did not stop. The rule stays to route the named pins' nets again.
 
-What this run leaves for the next: the ECO's detailed route on spares-1's routed database (``5_route.odb``, kept in the build folder of this run) has still not been run to its end. The release run of release 1.2 was started without it, on 9a4e63e, and moved to 2a10567 before its ECO stage (release-1.2).
+What this run leaves for the next: the ECO's detailed route on spares-1's routed database (``5_route.odb``, kept in the build folder of this run) has still not been run to its end. The first release run of release 1.2 (release-1.2a) was started without it, on 9a4e63e, and stopped in its own ECO stage.
