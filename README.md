@@ -10,9 +10,9 @@ The picture shows the routed block of release 1.1 (release-1.1, commit 9f7ae13):
 
 Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13 and running `make signoff`. Later commits carry the ECO's hold guard, so from the ECO stage on they build a layout that differs from release-1.1's by the guard's extra buffers (eco-6).
 
-**Release 1.2: built once, not yet released or signed off.** Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area) and nothing else to the design (doc/floorplan.rst, Spare cells), and keeps its released layout in `release/` for such changes. Its layout was built once, in the development run spares-1 (runs/spares-1.rst), from release-1.1's databases up to the scan stage, whose inputs are unchanged. There the structure, crossings and equivalence items of the sign-off command and its early check passed on the placed database with spares, every row site lay within 14.32 um of a group, release 1.2.1's cells were found within 20 um of the logic that it changes, the routing stage met its correlation target against the route that the router followed for the first time (24.4 ps), and the ECO stage's detailed route stopped on pins without access points, so the run has no final layout (below). No release run from an empty `build/` has been made, so release 1.2 is not signed off and `release/` holds only the committed LEF.
+**Release 1.2: not yet released or signed off.** Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area) and nothing else to the design (doc/floorplan.rst, Spare cells), and keeps its released layout in `release/` for such changes. Its layout was built first in the development run spares-1 (runs/spares-1.rst), from release-1.1's databases up to the scan stage, whose inputs are unchanged. There the structure, crossings and equivalence items of the sign-off command and its early check passed on the placed database with spares, every row site lay within 14.32 um of a group, release 1.2.1's cells were found within 20 um of the logic that it changes, and the routing stage met its correlation target against the route that the router followed for the first time (24.4 ps). The first release run, release-1.2a (runs/release-1.2a.rst), started from an empty `build/` on a fresh clone of 9a4e63e. It repeated spares-1 exactly up to the detailed route, which left one marker at a window SRAM's edge. It then stopped in the ECO stage, as spares-1 had, because that stage's detailed route on a routed database does not end clean (below). So release 1.2 has no final layout, no archive in `release/` beyond the committed LEF, and no SIGNOFF PASS.
 
-**Release 1.2.1: ready, not run.** The change that makes the framing error counters saturate and `ID` read 0x544D5202 is kept as patches in `eco/patches` with its bench run and eleven mutants of its own (all caught), a list of 22 spare connections from four groups, a metal-only stage that refuses any start but release 1.2's recorded archive, its own sign-off configuration and the whole sequence (`make signoff-1.2.1`). On a placed stand-in with spares the equivalence item proved all 12,189 registers against the patched RTL synthesised afresh, the unchanged netlist failed on the 34 changed registers, and the steps that need no routed layout passed (9 of 9). Its runs need release 1.2's archive.
+**Release 1.2.1: ready, not run.** The change that makes the framing error counters saturate and `ID` read 0x544D5202 is kept as patches in `eco/patches` with its bench run and eleven mutants of its own (all caught), a list of 22 spare connections from four groups, a metal-only stage that refuses any start but release 1.2's recorded archive, its own sign-off configuration and the whole sequence (`make signoff-1.2.1`). On a placed stand-in with spares the equivalence item proved all 12,189 registers against the patched RTL synthesised afresh, the unchanged netlist failed on the 34 changed registers, and the steps that need no routed layout passed (9 of 9). Its runs need release 1.2's archive, and its detailed route of the changed nets on the routed archive can meet the same stops as the ECO stage's (Open items of release 1.2).
 
 The RTL was frozen at a6fa834 and changed three times since, each with its reason (doc/specification.rst, RTL freeze). The SRAM has a typical-only model, so power, IR drop and every path that touches an SRAM are estimates; doc/integration.rst (What was not checked) lists what the sign-off command left out, from its own notes. Among them: the DRC deck runs on a fifth of the die's 552 windows, drawn by its seed (111 in release-1.1), and further seeds on the release-1.1 layout raised that to 355 of 552 windows (64.3%) (drc-seeds-1); LVS traces the metal and vias to the cells' pins with no device extracted (the kit has no LVS deck) and the SRAMs as black boxes; equivalence is compared with `scan_en` at 0 only and without the `scan_out` ports, and 86 of 40,212 compare points of release-1.1 rest on 20,000 random cycles rather than a proof; and the power activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -47,10 +47,17 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 ## Open items of release 1.2
 
-- No release run of release 1.2 from an empty `build/` has been made, so it is not signed off, and its archive is not in `release/`. Release 1.2.1's runs wait for that archive.
-- The ECO stage's detailed route in spares-1 stopped on pins without access points (DRT-1231) on nets that no change touched: three SE pins of `scan_en` nets in turn, each passing once its own net had lost its wire. Routing every `scan_en` net again at the first stop (b2d9691) ended at 497 router markers in the channel, so spares-1 has no final layout, and that rule was taken back: the stage now routes only the named pin's net again, for up to eight attempts, which has not been run to the end (runs/spares-1.rst). The cause in the router was not traced. The ECO must route clean on spares-1's routed database before a release run is started.
+- No release run has given a final layout, so release 1.2 is not signed off, and its archive is not in `release/`. Release 1.2.1's runs wait for that archive.
+- The ECO stage's detailed route on a routed database does not end clean in two layouts with spares:
+  - spares-1: four tries. The first, second and fourth stopped on pins without access points (DRT-1231); the fourth was stopped by hand in its fourth attempt, to free memory for the release run. The third routed the whole `scan_en` tree again and ended at 497 markers.
+  - release-1.2a: five attempts. Four stopped on DRT-1231. The fifth ended at 526 markers, most of them on the supply rails and clock nets beside the rerouted `scan_en` leaves and a write-data net across the channel.
+  - The cause of the stops is traced (release-1.2a, What stops the router). The routing stage's router leaves a wire cut at one of its workers' boundaries. Where that cut end lies on a pin of the wire's own net, and the pin's access points lie across the line, a later detailed route of the database stops there.
+  - `scripts/eco_split_pins.py` lists such pins: 58 in release-1.2a's routed database and 60 in spares-1's, all ten named stops among them. It is a diagnostic, and the ECO does not use it yet.
+  - The ECO's rule so far is to route a named pin's whole net again. That leaves markers on rails and clock nets that no change touched. The fix that the trace points to is to join the two pieces of each listed wire at its cut end, which changes no shape, before the ECO's route. A first form, `scripts/eco_join_cuts.py`, is not part of the flow. On release-1.2a's routed database it joined 12 cut ends with the shapes unchanged. It cannot read the wires that hold the router's patch rectangles (83,347 of 122,406), since the Python interface does not give a rectangle's corners, and the six nets that stopped the ECO are among them. No ECO route has been run with it.
+- The routing stage's detailed route in release-1.2a ended with one M2 spacing marker, between `net1434` (write data to two window SRAMs across the channel) and the inner SRAM's edge. Commit 8b4fbbb lets the ECO route the nets of leftover markers again, where it stopped before. That was part of release-1.2a's failed fifth attempt, so whether it mends such a marker alone is not known.
+- Release-1.2a's routed database is kept in its build folder outside the repository, if the machine is kept. A release run resumed from its ECO stage would be recorded as such.
 - The spares take 1.7% of the cell area where the plan gave about 1%, since the 15 um reach needs 103 groups and a group of the planned mix covers 2.54 um².
-- The routing stage's correlation target: spares-1 met it against the route that the router followed (24.4 ps) and missed it against the last full global route (68.4 ps); release-1.1's miss below stands until a release run gives its figures.
+- The routing stage's correlation target: spares-1 met it against the route that the router followed (24.4 ps); release-1.2a missed it by 2.9 ps (27.9 ps), and both miss it against the last full global route (68.4 and 71.9 ps). Release-1.1's miss below stands until a release run gives its figures.
 
 ## Open items of release 1.1
 
@@ -68,7 +75,7 @@ The test command of every landing is
 
     make ci
 
-It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of 99045e2 with an empty HOME it passed 19 of 19 steps in 477 s.
+It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of 8b4fbbb with an empty HOME it passed 19 of 19 steps in 489 s (99045e2: 477 s).
 
 The whole sign-off is
 
