@@ -249,3 +249,5 @@ Release 1.2 adds spare cells for metal-only changes and keeps the released layou
      - "Every target of release 1.1 holds" cannot be met as written, since release-1.1 listed two misses, hold at FF (+5.7 ps against 6) and the routing stage's correlation (32.1 ps against 25, three attempts), and release 1.2 changes nothing in the routing stage.
      - Every target that release-1.1 met holds. The listed misses keep their figures and causes unless the run improves them, and the hold guard of b7e541a is expected to meet 6 ps at FF.
      - The release run's record and the README's open items.
+
+State of the covering runs at release-1.2a. Q4's bench run is done: it runs in CI on the patched copy. Q1's items on the placed database are done (spares-1). Q1's floorplan check on the final layout, and every cover of Q2, Q3 and Q5 that names the release run, are not yet done. Both layouts with spares, spares-1 and release-1.2a, stopped in the ECO stage, and neither has a final layout (README, Open items of release 1.2).
