@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $build/5_eco_swaps.odb
+open_stage $build/5_eco_joined.odb
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -375,7 +375,10 @@ puts "eco cells: [llength $touched] nets to route again, $marker_count of them f
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
 # detailed route of what changed. A pin without an access point (DRT-1231) stops the router on a
-# net that no change touched (eco-1); that net loses its wire too and the route is tried again.
+# net that no change touched (eco-1), where the routing stage's router left the net's wire cut at
+# a worker boundary on the pin's shape (runs/release-1.2a.rst). flow/eco_join_cuts.py joins those
+# cuts ahead of this part and lists in reports/5_eco_cut_pins.txt any pin that it could not mend.
+# Should the router still stop so, that net loses its wire too and the route is tried again.
 # The error returns only its code, so the pins are read from the router's own messages, which
 # are teed for that into a string as they are printed. In spares-1 the router stopped on three SE
 # pins in turn, each on a scan_en net that no change touched and each passed once its own net had

@@ -84,6 +84,7 @@ lane_layout() {
     step final-check make final-check BACKEND_THREADS=4
     step final-check-selftest make place-check-selftest FLOW_THREADS=4
     step backend-checks-selftest make backend-checks-selftest BACKEND_THREADS=4
+    step eco-join-selftest make eco-join-selftest
     step scan-shift make scan-shift
     step scan-shift-selftest make scan-shift-selftest
     step sram-clock make sram-clock

@@ -35,6 +35,15 @@ if {[regexp {^(.*)\.(xz|gz)$} $start -> plain compression]} {
   set source $out/start[file extension $plain]
   exec [expr {$compression eq "xz" ? "xz" : "gzip"}] -dc $start > $source
 }
+# the release's routers left wires cut at their worker boundaries on pins, on which a detailed
+# route of the database can stop (DRT-1231); flow/eco_join_cuts.py joins them with every shape
+# kept, as the release's ECO stage does
+if {[file extension $source] eq ".odb"} {
+  file mkdir $out/reports
+  exec openroad -exit -no_splash -threads 1 -python flow/eco_join_cuts.py $source $out/start_joined.odb \
+    $out/reports/metal_cut_pins.txt >@ stdout 2>@ stderr
+  set source $out/start_joined.odb
+}
 set_thread_count $threads
 read_corners
 if {[file extension $source] eq ".def"} {
@@ -486,25 +495,34 @@ if {$routed > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/metal_congestion.rpt
+  # the router's error returns only its code, so the pins are read from its messages, teed into a
+  # string as they are printed; every pin named in an attempt loses its net's wire
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route \
         -output_drc $reports/metal_drc.rpt \
         -output_maze $out/metal_maze.log \
         -drc_report_iter_step 10 \
         -droute_end_iter 25 \
         -verbose 1
-    } message]} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pin_lines [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} "$message\n$output"]]
+    if {$attempt >= 3 || [llength $pin_lines] == 0} {
       error "metal: detailed routing stopped: $message"
     }
-    regsub -all {\\} $pin_name {} pin_name
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
-    puts "metal: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach line $pin_lines {
+      regexp {Pin (\S+) does not} $line -> pin_name
+      regsub -all {\\} $pin_name {} pin_name
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+      puts "metal: attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      note_net $net
     }
-    note_net $net
   }
 
   set markers 0

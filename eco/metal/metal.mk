@@ -2,7 +2,7 @@
 METAL_BUILD := build/eco-metal
 METAL_THREADS ?= 2
 METAL_OPENROAD := openroad -exit -no_splash -threads $(METAL_THREADS)
-METAL_INPUTS := eco/metal/connections.tsv eco/metal/apply.tcl flow/setup.tcl sdc/tmr_func.sdc signoff/tmr-eco.toml
+METAL_INPUTS := eco/metal/connections.tsv eco/metal/apply.tcl flow/eco_join_cuts.py flow/setup.tcl sdc/tmr_func.sdc signoff/tmr-eco.toml
 
 # the start is release 1.2's database as make archive-open unpacks it, with the SHA-256 that the
 # release manifest gives it; the stage refuses to start without that sum or with another one
