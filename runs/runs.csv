@@ -53,3 +53,4 @@ spares-1,2026-12-27,b2d9691,eco (stopped: 497 router markers after the scan_en t
 spares-1,2026-12-27,9a4e63e,eco (fourth try: three stops on DRT-1231; stopped by hand in its fourth attempt to free memory for the release run),-,-,-,-,-,-,-
 release-1.2a,2026-12-27,9a4e63e,route (detailed; extracted before the ECO; 1 marker left),28.4,0.0,3.1,0,1,-,-
 release-1.2a,2026-12-27,8b4fbbb,eco (stopped: 526 router markers after five attempts),25.0,0.0,7.6,-,526,-,-
+eco-7,2026-12-28,4c7dfe0,eco (development: joined cut ends; no DRT-1231 in the first pass, 237 markers; stopped by hand in the second pass),-,-,-,-,-,-,-
