@@ -307,6 +307,8 @@ Each group holds two inverters, two buffers, NAND, NOR, AND and OR cells of two,
 
 A metal-only change takes spares of the groups nearest the logic that it changes. It moves the chosen spares' inputs from the tie net to the nets of the new logic, connects their outputs to the pins that the change moves, and routes only those nets again, so that the base layers stay those of the archived release layout (Hand-off views). No group holds a flip-flop, so a fix that needs a new register is not a metal-only change for this block and needs a new layout.
 
+The archived database holds the wires as the detailed router left them. The router cuts a wire where it crosses a boundary of one of its workers, and where such a cut end lies on a pin of the wire's own net, a later detailed route of the database can stop on that pin with DRT-1231 (pin without access point). Before routing the changed nets, a metal-only change therefore joins the two pieces at every such end with ``flow/eco_join_cuts.py``, which keeps every shape, as the ECO stage of the release flow does (release 1.2's routed database had 58 such pins).
+
 What was not checked
 --------------------
 

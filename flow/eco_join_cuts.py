@@ -5,13 +5,17 @@
 # The router writes every straight piece of a wire as a path of its own and cuts a piece where it
 # crosses a boundary of one of its workers (squares of 7 gcells of 570 database units, their grid
 # moved by 0, 2 and 5 gcells in its first three passes). The two pieces share an end on the line,
-# written with no extension. Where that end lies on a pin of the wire's own net, a later detailed
+# often written with no extension (a truncated end). Where such an end lies on a pin of the
+# wire's own net, a later detailed
 # route of the database takes the pin into the worker beyond the line and stops when none of the
 # pin's access points lies inside that worker (runs/release-1.2a.rst). This script puts the two
 # collinear pieces that meet at such an end back into one piece, from the far end of the one to
 # the far end of the other, each far end keeping its extension, so that the joined piece covers
-# exactly what the two covered. A cut end that a via, a patch or a third piece also uses is left
-# as it is and listed.
+# exactly what the two covered. A cut end that a via, a patch or a third piece also uses, or whose
+# joined piece would need an end extension other than none or half the width, is left as it is
+# and listed. Ends on a line written with the default extension are not joined: in the first
+# ECO of release 1.2 they had been, and 6 of those 46 joined pieces, each ending 3 units past the
+# line with an extension of 6, lost their piece in the ECO's route and left their pins open.
 #
 # Each wire is read through OpenROAD's decoder, with the corners of the router's patch rectangles
 # taken from the wire's raw data (the decoder gives them only as output arguments, which the
@@ -206,11 +210,13 @@ def pieces(paths):
 
 def cut_ends(net, paths, pins):
     """Cut ends on the boundary lines that lie on a pin of the net with the pin's preferred access
-    point off the line: {(layer, x, y): [pins]}."""
+    point off the line: {(layer, x, y): [pins]}. Only an end written with no extension counts,
+    since the router takes only such an end for a cut of its own (a truncated end); an end with
+    the default extension on a boundary line is an ordinary end to it."""
     found = defaultdict(list)
     for header, items in paths:
         layer = header[1].getName()
-        points = [i for i in items if i[0] == "point"]
+        points = [i for i in items if i[0] == "point" and len(i) == 4 and i[3] == 0]
         for p in points:
             x, y = p[1], p[2]
             for iterm, rects, ap in pins:
@@ -292,6 +298,15 @@ def join(net, paths, pins):
         ext_low, ext_high = low[axis] - reach_lo, reach_hi - high[axis]
         if ext_low < 0 or ext_high < 0:
             fail(f"net {net.getName()}: a joined piece would need a negative extension")
+        # the router writes an end with no extension or with half the width; an end between the
+        # two, which the union of a short piece and the default extension of the other can need,
+        # was seen to lose its piece in the ECO's route (release-1.2, first ECO), so it is left
+        odd = [e for e in (ext_low, ext_high) if e not in (0, half)]
+        if odd:
+            for iterm in iterms:
+                log.append((iterm, layer, x, y, f"left alone: the joined piece would need an end "
+                                                f"extension of {odd[0]}"))
+            continue
         new_low = ("point", low[1], low[2]) if ext_low == half else ("point", low[1], low[2], ext_low)
         new_high = ("point", high[1], high[2]) if ext_high == half else ("point", high[1], high[2], ext_high)
         if SELFTEST == "cover":
