@@ -25,7 +25,7 @@ $(POWER_WORK)/database.v: $(POWER_DATABASE)
 	  || { tail $(POWER_WORK)/database_netlist.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "power: no netlist written from $(POWER_DATABASE)"; exit 1; }
 
-$(POWER_ACTIVITY): $(POWER_SIM_NETLIST) scripts/power/activity.sh scripts/power/power_tb.v $(wildcard tb/*.v tb/models/*.v)
+$(POWER_ACTIVITY): $(POWER_SIM_NETLIST) scripts/power/activity.sh scripts/power/power_tb.v $(wildcard tb/*.v tb/models/*.v scripts/models/*.v)
 	@test -n "$(POWER_PERIOD)" || { echo "power: POWER_PERIOD is not set"; exit 1; }
 	@scripts/power/activity.sh $(POWER_SIM_NETLIST) $(POWER_WORK) $(POWER_PERIOD) $(POWER_THREADS)
 

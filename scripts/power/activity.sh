@@ -26,6 +26,7 @@ rm -f "$work/workload.saif" "$work/workload.saif.part" "$work/cells.v" "$work/ne
 
 # cell models
 # the typical Liberty gives every function except the clock gate's, which comes from tb/models
+# (RVT) and scripts/models (its other flavours)
 libraries=()
 for flavour in LVT RVT SLVT; do
   for group in AO_${flavour}_TT_nldm_211120.lib.gz INVBUF_${flavour}_TT_nldm_220122.lib.gz \
@@ -71,7 +72,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -j "$threads" --threads "$threads" \
   --trace-saif --trace-underscore -MAKEFLAGS "OPT_SLOW=-O0" \
   --top-module power_tb --Mdir "$work/obj" -o power_tb \
-  "$work/netlist.v" "$work/cells.v" "$root"/tb/models/*.v "$root"/tb/*.v "$here/power_tb.v" \
+  "$work/netlist.v" "$work/cells.v" "$root"/tb/models/*.v "$root"/scripts/models/*.v "$root"/tb/*.v "$here/power_tb.v" \
   > "$work/build.log" 2>&1 || { grep -m 5 '%Error' "$work/build.log"; fail "verilator could not build the netlist, see $work/build.log"; }
 built=$((SECONDS - start))
 

@@ -22,7 +22,8 @@ mkdir -p "$work"
 rm -f "$work/cells.v" "$work/physical.v" "$work/scan_shift.vvp" "$work/scan_shift.log"
 
 # cell models
-# the Liberty gives every function except the clock gate's, which comes from tb/models
+# the Liberty gives every function except the clock gate's, which comes from tb/models (RVT) and
+# scripts/models (its other flavours)
 libraries=()
 for flavour in LVT RVT SLVT; do
   for group in AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
@@ -44,7 +45,7 @@ done > "$work/physical.v"
 flops=$(grep -cE '^\s*SDFH\w+ ' "$netlist" || true)
 (( flops > 0 )) || fail "$netlist has no scan flops"
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb "$here/scan_shift_tb.v" "$netlist" \
-  "$work/cells.v" "$work/physical.v" "$root"/tb/models/*.v || fail "iverilog could not build the netlist"
+  "$work/cells.v" "$work/physical.v" "$root"/tb/models/*.v "$root"/scripts/models/*.v || fail "iverilog could not build the netlist"
 vvp -n "$work/scan_shift.vvp" +flops="$flops" | tee "$work/scan_shift.log" || fail "vvp stopped"
 grep -q "^scan_shift: PASS" "$work/scan_shift.log" || fail "see $work/scan_shift.log"
 echo "scan_shift: $SECONDS s"
