@@ -315,6 +315,97 @@ unset_case_analysis [get_ports scan_en]
 mend_hold "scan enable" 0
 set_case_analysis 0 [get_ports scan_en]
 
+# input ports at the fast corner, read as the sign-off command reads them. The SDC times each
+# input from a register at the clock's mean arrival (at_mean_arrival), which this session, with
+# both corners loaded, picks as the register nearest the mean at both corners together; the
+# command loads one corner at a time and picks the register nearest that corner's mean. In
+# release 1.2's run the two registers differed by 18.8 ps at FF, so this session read
+# scan_in[1] into a scan input at +17.7 ps of hold where the command read -1.1 ps. Each input
+# path's hold at the fast corner is therefore taken less the difference between the two
+# registers' arrivals there, and mended to the same target.
+proc port_offsets {} {
+  set offsets [dict create]
+  foreach clock {clk hclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means fast]} {
+      error "eco cells: no mean arrival of $clock at the fast corner (corners: [dict keys $means])"
+    }
+    set mean [dict get $means fast]
+    set chosen ""
+    foreach key [array names ::clock_arrival::chosen $name,*] {
+      set chosen $::clock_arrival::chosen($key)
+    }
+    if {$chosen eq "" || ![dict exists $pins $chosen fast]} {
+      error "eco cells: the register that the SDC took for $clock's input delays is not known"
+    }
+    set best ""
+    set best_off 0
+    dict for {pin corners} $pins {
+      if {![dict exists $corners fast]} continue
+      set off [expr {abs([dict get $corners fast] - $mean)}]
+      if {$best eq "" || $off < $best_off} {
+        set best $pin
+        set best_off $off
+      }
+    }
+    # the arrivals come in seconds
+    set offset [expr {1e12 * ([dict get $pins $chosen fast] - [dict get $pins $best fast])}]
+    if {abs($offset) > 500.0} {
+      error "eco cells: $name's two input references differ by $offset ps at the fast corner, not a time in seconds"
+    }
+    dict set offsets $name $offset
+    puts [format "eco cells: %s input reference %s at the fast corner, %.1f ps after %s, the register nearest the fast mean" \
+      $name [sta::get_full_name $chosen] $offset [sta::get_full_name $best]]
+  }
+  return $offsets
+}
+
+proc mend_port_hold {label offsets} {
+  global hold_target hold_guard hold_buffer
+  set worst_offset [tcl::mathfunc::max 0 {*}[dict values $offsets]]
+  set skipped {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [dict create]
+    foreach port [all_inputs] {
+      if {[get_full_name $port] in {clk hclk}} continue
+      foreach path [find_timing_paths -from $port -path_delay min -scenes fast -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max [expr {$hold_target + $hold_guard + $worst_offset}]] {
+        set clock [get_property [get_property $path startpoint_clock] name]
+        if {![dict exists $offsets $clock]} continue
+        set slack [expr {[get_property $path slack] - [dict get $offsets $clock]}]
+        set name [get_full_name [get_property $path endpoint]]
+        if {$slack < $hold_target + $hold_guard && (![dict exists $ends $name] || $slack < [dict get $ends $name])} {
+          dict set ends $name $slack
+        }
+      }
+    }
+    if {[dict size $ends] > 200} {
+      error "eco cells: $label, [dict size $ends] input endpoints under the hold target"
+    }
+    if {[dict size $ends] == 0} break
+    set count 0
+    dict for {name slack} $ends {
+      if {$name in $skipped} continue
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup] && $setup < 50.0} {
+        lappend skipped $name
+        puts [format "eco cells: %s, %s left at hold %.1f ps as the command reads it, setup %.1f ps" $label $name $slack $setup]
+        continue
+      }
+      add_buffer $hold_buffer [get_nets -of_objects $pin] [list $pin] [format "%s hold %.1f ps as the command reads it" $label $slack]
+      incr count
+    }
+    if {$count == 0} break
+  }
+}
+
+set offsets [port_offsets]
+mend_port_hold "func input" $offsets
+set_case_analysis 1 [get_ports scan_en]
+mend_port_hold "shift input" $offsets
+set_case_analysis 0 [get_ports scan_en]
+
 puts [format "eco cells: %d buffers added, %d pins over 90%% of the slew limit, %d over 90%% of the capacitance limit" \
   $added [llength [near_limit max_slew $limit_share]] [llength [near_limit max_capacitance $limit_share]]]
 report_corners "eco cells: buffered, estimated"

@@ -7,7 +7,7 @@ Input: release-1.2a's ``5_eco_swaps.odb`` (the ECO's first part at 8b4fbbb, runs
 
 The join (single thread, 1 min 52 s)::
 
-    eco join: 122407 wires read and written again exactly
+    eco join: 122406 wires read and written again exactly
     eco join: 58 cut ends on pins joined on 57 nets, 0 pins still with a cut end on their shape
 
 The 58 pins are those that ``scripts/eco_split_pins.py`` lists on release-1.2a's routed database, the six that stopped release-1.2a's ECO among them.
@@ -20,3 +20,8 @@ The self-test (``make eco-join-selftest``) on the same ``5_eco_swaps.odb``::
 
     eco join selftest: roundtrip: the script stopped as it must: net _000000_: its wire does not come back exactly through the decoder and encoder
     eco join selftest: cover: the script stopped as it must: net _000583_: the joined piece at M2 (124830, 148077) does not cover the two
+
+Later
+-----
+
+The join of 4c7dfe0 also joined 46 cut ends written with the default extension, which the router does not take for its own cuts. In the first ECO of the release run that followed (runs/release-1.2.rst), 6 of those 46 joined pieces, each ending 3 database units past the line with an end extension of 6, were lost in the detailed route and left six nets open. Commit 0b411a9 joins only truncated ends (written with no extension) and no piece that would need an end extension other than none or half the width: 12 cut ends on 11 nets of this database, the six nets that stopped release-1.2a's ECO among them. The count of wires in the round trip above is that of the database (122,406); the message of commit 4c7dfe0 gives one more, from a trial script that counted a scratch net.
