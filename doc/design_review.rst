@@ -250,4 +250,4 @@ Release 1.2 adds spare cells for metal-only changes and keeps the released layou
      - Every target that release-1.1 met holds. The listed misses keep their figures and causes unless the run improves them, and the hold guard of b7e541a is expected to meet 6 ps at FF.
      - The release run's record and the README's open items.
 
-State of the covering runs at release-1.2a. Q4's bench run is done: it runs in CI on the patched copy. Q1's items on the placed database are done (spares-1). Q1's floorplan check on the final layout, and every cover of Q2, Q3 and Q5 that names the release run, are not yet done. Both layouts with spares, spares-1 and release-1.2a, stopped in the ECO stage, and neither has a final layout (README, Open items of release 1.2).
+State of the covering runs at release-1.2 (runs/release-1.2.rst). Q4's bench run is done: it runs in CI on the patched copy. Q1 is done: the command's items on the placed database with spares (spares-1), the floorplan check on the placed database in CI and on the final one in the release run (final-check passed). Q2 is done for release 1.2: the rebuilt item passed in the release run, and the release record gives the size and SHA-256 of every view. Q3 is done in part: the archive read back equal to the release database in the release run (archive-check), and its SHA-256 is in the manifest; the metal-only stage's check of that sum and the frozen item of the change's configuration wait for release 1.2.1's run. Q5 is done: the release record and the README's open items give every target of release-1.1 with release 1.2's figure.

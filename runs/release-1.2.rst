@@ -35,7 +35,7 @@ How the run went
      - b3d8c57
      - 04:14
      - the ECO mends input paths' hold at the fast corner as the command reads it
-     - see Verdict
+     - build passed (2,987 s); SIGNOFF PASS; the project's steps below
 
 Between attempts 2 and 3 the ECO's second part was tried on this build's routed database as eco-7 (runs/eco-7.rst). From 00:16 to 00:33 a second fresh clone of 78b3d34 ran ``make signoff`` from an empty folder up to the routing stage's global route; it was stopped by hand to give eco-7 the memory (two detailed routes need about 42 GB each) and decided nothing.
 
@@ -70,3 +70,111 @@ The ECO repeated attempt 3's first part exactly, joined 12 cut ends, added the s
 The same path was the worst at SS (+10.0 ps) and TT (+4.0 ps). The flow's own reading of it at FF, on the same layout and extraction, was +17.7 ps. The SDC times each input from the register nearest the clock's mean arrival (``at_mean_arrival``). The command loads one corner at a time and takes, at FF, ``u_window_store.list_data1[270]`` (225.8 ps); the flow's sessions load the slow and the fast corner together and take the register nearest both means, ``u_window_store.list_data0[160]``, which the clock reaches 20.0 ps later at FF. So every input path's hold at FF read about 20 ps better in the flow than at sign-off, and the ECO, which mends hold to 6 ps plus a guard of 1.5 ps on its own reading, left this one. Commit b3d8c57 makes the ECO's second part read each input path's hold at the fast corner less that difference and buffer those under 7.5 ps. On attempt 4's final layout that reading gave -2.4 ps for the scan input and 5.5 to 7.2 ps for 13 stream-input endpoints (the command: 6.8 ps and up).
 
 Other figures of attempt 4, for comparison with attempt 5: setup +24.9 ps at SS in func, power 78.10 mW (37.11 in the SRAMs, 13.36 in the clock network, 1.23 leakage), IR drop 1.44%, ``clk`` skew 45.3 ps by the command (46.1 ps by ``scripts/check_clocks.tcl`` at SS), clock-pin slew 21.5 ps at TT, 124,039 cells, 876,640 um of wire, 0 router and DRC markers.
+
+Attempt 5 and verdict
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS tmr: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    figures: bench_cycles_per_cu=288 synth_cells=1.0787e+05 die_area_um2=52618 core_area_um2=50654 cell_area_um2=15553
+      wire_length_um=8.7678e+05 power_mw=78.106 period_ns=0.941 setup_slack_ns=0.02491 hold_slack_ns=0.006566
+      timed_endpoints=64507 exceptions=14 excepted_endpoints=37431 max_delays_ns=10.941
+
+Release 1.2 is signed off by this run: every check of the command passed or had nothing to judge, in both modes at SS, TT and FF, with ``scan_en`` timed in the shift mode. The lock item had nothing beside the clone to compare; the CI run compares the lock. The command wrote its figures to ``runs/signoff.csv`` (``--record``), which is committed from this run.
+
+The ECO (``flow/eco.tcl`` repeated attempts 3 and 4 exactly; the join took the same 12 cut ends)::
+
+    eco cells: clk input reference u_window_store.list_data0[160]$_DFF_P_/CLK at the fast corner, 20.0 ps after u_template_queue.gen_taps[1].stage[8][51]$_DFF_P_/CLK, the register nearest the fast mean
+    eco cells: BUFx2_ASAP7_75t_R on net789 for 1 loads at (79.5, 5.8), func input hold -2.0 ps as the command reads it
+    eco cells: 16 buffers added, 0 pins over 90% of the slew limit, 0 over 90% of the capacitance limit
+    eco cells: 33 nets to route again, 1 of them for the routing stage's markers
+    eco cells: 0 markers and 0 unrouted nets after detailed routing
+
+The 16 buffers are the two of attempts 3 and 4 and 14 on input paths: the scan input above and 13 ``skid_data`` endpoints of the window stream. The detailed route ran four passes (361, 203, 196, 0 markers; 27 minutes, peak 43.0 GB), and mended the routing stage's marker on ``net1434``. The finishing stage read setup +24.9 ps at SS and hold +7.5 ps at FF.
+
+Main figures
+------------
+
+``report.json`` of the command::
+
+    setup_slack_func_SS_ns=0.02491    hold_slack_func_SS_ns=0.0203
+    setup_slack_func_TT_ns=0.1704     hold_slack_func_TT_ns=0.0150
+    setup_slack_func_FF_ns=0.2139     hold_slack_func_FF_ns=0.0075
+    setup_slack_shift_SS_ns=0.2800    hold_slack_shift_SS_ns=0.0148
+    setup_slack_shift_TT_ns=0.4439    hold_slack_shift_TT_ns=0.0110
+    setup_slack_shift_FF_ns=0.5376    hold_slack_shift_FF_ns=0.0066
+    clock_slew_ps=21.459  clock_skew_ns=0.045314  clock_latency_ns=0.398536  port_skew_ns=0.020992
+    placed_cells=124053  cell_area_um2=15553.4  utilisation_pct=58.72  wire_length_um=876784
+    router_violations=0  drc_violations=0
+    power_mw=78.11 (macro_power_mw=37.11, clock_power_mw=13.36, leakage_power_mw=1.23)
+    ir_drop_pct=1.440 (10.08 mV)
+    lines_percent=99.85  branches_percent=99.69  mutants 90% and 85% (control)
+    synth_cells=107866
+
+``scripts/check_clocks.tcl`` on the final layout: ``clk`` skew 46.1 ps at SS (411.8 to 457.9 ps), clock-pin slew 29.6, 21.7 and 17.9 ps at SS, TT and FF, none over 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.1
+     - release-1.2 (this run)
+     - Target of release 1.2
+   * - setup, func SS
+     - +30.7 ps
+     - +24.9 ps
+     - at least +17.0 ps
+   * - hold, func SS, TT and FF
+     - +22.4, +16.3 and +5.7 ps
+     - +20.3, +15.0 and +7.5 ps
+     - at least +6 ps
+   * - hold, shift SS, TT and FF
+     - +22.4, +16.3 and +5.7 ps
+     - +14.8, +11.0 and +6.6 ps
+     - at least +6 ps
+   * - clk skew at SS, extracted
+     - 50.4 ps (check_clocks), 49.1 ps (command)
+     - 46.1 ps (check_clocks), 45.3 ps (command)
+     - at most 60 ps
+   * - clock-pin slew at SS, TT and FF
+     - 37.3, 31.0 and 28.8 ps
+     - 29.6, 21.7 and 17.9 ps
+     - at most 60 ps at each
+   * - power on the workload
+     - 78.08 mW
+     - 78.11 mW
+     - at most 85.9 mW
+   * - power without the SRAMs
+     - 40.97 mW
+     - 40.99 mW
+     - at most 41.2 mW
+   * - clock network
+     - 13.34 mW
+     - 13.36 mW
+     - at most 13.4 mW
+   * - static IR drop
+     - 1.38%
+     - 1.44%
+     - at most 1.62%
+   * - setup at SS before the ECO against the route that the router followed and the last full global route
+     - 32.1 and 92.8 ps apart
+     - 27.9 and 71.9 ps apart (release-1.2a's routing stage)
+     - within 25 ps: missed
+   * - placed cells, cell area, wire
+     - 122,025, 15,326.8 um², 877,626 um
+     - 124,053, 15,553.4 um², 876,784 um
+     -
+
+The spares: 2,369 cells (2,266 combinational in 103 groups and 103 tie-low cells), 261.3 um², every one on the final database as placed (``make check-spares`` at six stages), 0.3 uW of leakage at TT by the flow's power step. Against release-1.1 the block has 2,028 more cells, 226.6 um² (1.5%) more cell area, 842 um less wire, and 0.03 mW more power on the workload.
+
+The archive, ``release/tmr-1.2.odb.xz`` (30,817,828 bytes), read back equal to the release database in a fresh session (``make archive-check``: 5,375,054 lines of 15 kinds compared, none differ). ``release/tmr-1.2.sha256`` gives the SHA-256 and size of the archive, the database, the GDS and every view; among them::
+
+    1618045625e38fb38f97b2da9519529d8ac80df179aa6a2ad9bda3b96ba056b0     30817828 archive release/tmr-1.2.odb.xz
+    ec7575b8b0f74e7e2b92f7a2960587a6fcc57e308e6e579b5bf68b21407889c0    333779864 layout  build/flow/6_final.odb
+    70212e8ee3027dd0cb6045d8bb0be7fe305f52cea7a0408cd8339234a4b91520    203578014 gds     build/flow/6_final.gds
+    a03774115a48738574fc205baded14937f91c74a2e4879f7cecb5c4d84f34f10       109338 view    build/views/tmr.lef
+
+The LEF equals the committed ``release/tmr.lef`` (the rebuilt item passed).
+
+Project steps of attempt 5, as ``scripts/signoff_steps.sh`` printed them: build, views, read-views and its self-test, final-check and its self-test, clocks, engine-loops, slvt, latency and its self-test, fourstate and its self-test, archive, archive-check and its self-test, backend-checks-selftest, eco-join-selftest, scan-shift and its self-test, sram-clock and its self-test, and power passed (the flow's power step: 2,369 spare cells, 0.0003 mW in all, all of it leakage; 77.68 mW with the specification's figure for each SRAM, 40.95 mW without the SRAMs). The steps still running when this record was first written (power-selftest, spares, spares-selftest, spare-reach) are given below once they end.

@@ -87,3 +87,8 @@ What this leaves
 - The ECO must route a changed net without meeting those cut ends, and without routing whole ``scan_en`` leaves again, which leaves markers on supplies and clock nets that it cannot clear. The fix that this record points to is to join the two pieces of each listed wire at its cut end, which changes no shape, before the ECO's detailed route. ``scripts/eco_join_cuts.py`` is a first form, not yet part of the flow. On this run's routed database it joined 12 cut ends on 12 nets, with each net's shapes compared before and after and after being read back. It could not read 83,347 of the 122,406 wires, since they hold the router's patch rectangles, whose corners OpenROAD's Python interface does not give. The six nets that stopped the ECO are among those. No ECO route has been run with it.
 - The routing stage's single marker against the window SRAM's edge. Routing its net again in the ECO was part of the failed fifth attempt.
 - This run's routed database stays in its build folder (``/var/cache/tmr-r12/build/flow``) if the machine is kept. A release run resumed from its ECO stage would not need the routing stage again, and would be recorded as such.
+
+Continued
+---------
+
+The build was resumed on 2026-12-28 at later commits and ended with SIGNOFF PASS; that is the release run of 1.2, recorded in runs/release-1.2.rst.

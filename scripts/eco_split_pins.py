@@ -15,7 +15,8 @@
 #
 # On release-1.2a's routed database it listed 58 pins on 57 nets (5 at offset 0, 20 at -2, 33 at
 # -5), among them all six pins that stopped that run's ECO (runs/release-1.2a.rst). It is a
-# diagnostic: the ECO stage does not yet use it.
+# diagnostic; the ECO stage lists and joins such ends with flow/eco_join_cuts.py, which counts only
+# ends written with no extension.
 import sys
 from collections import defaultdict
 
