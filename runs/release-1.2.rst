@@ -35,7 +35,7 @@ How the run went
      - b3d8c57
      - 04:14
      - the ECO mends input paths' hold at the fast corner as the command reads it
-     - build passed (2,987 s); SIGNOFF PASS; the project's steps below
+     - build passed (2,987 s); SIGNOFF PASS; 28 of 28 project steps passed
 
 Between attempts 2 and 3 the ECO's second part was tried on this build's routed database as eco-7 (runs/eco-7.rst). From 00:16 to 00:33 a second fresh clone of 78b3d34 ran ``make signoff`` from an empty folder up to the routing stage's global route; it was stopped by hand to give eco-7 the memory (two detailed routes need about 42 GB each) and decided nothing.
 
@@ -177,4 +177,8 @@ The archive, ``release/tmr-1.2.odb.xz`` (30,817,828 bytes), read back equal to t
 
 The LEF equals the committed ``release/tmr.lef`` (the rebuilt item passed).
 
-Project steps of attempt 5, as ``scripts/signoff_steps.sh`` printed them: build, views, read-views and its self-test, final-check and its self-test, clocks, engine-loops, slvt, latency and its self-test, fourstate and its self-test, archive, archive-check and its self-test, backend-checks-selftest, eco-join-selftest, scan-shift and its self-test, sram-clock and its self-test, and power passed (the flow's power step: 2,369 spare cells, 0.0003 mW in all, all of it leakage; 77.68 mW with the specification's figure for each SRAM, 40.95 mW without the SRAMs). The steps still running when this record was first written (power-selftest, spares, spares-selftest, spare-reach) are given below once they end.
+Project steps of attempt 5, as ``scripts/signoff_steps.sh`` printed them: build, views, read-views and its self-test, final-check and its self-test, clocks, engine-loops, slvt, latency and its self-test, fourstate and its self-test, archive, archive-check and its self-test, backend-checks-selftest, eco-join-selftest, scan-shift and its self-test, sram-clock and its self-test, and power passed (the flow's power step: 2,369 spare cells, 0.0003 mW in all, all of it leakage; 77.68 mW with the specification's figure for each SRAM, 40.95 mW without the SRAMs). Then power-selftest, spares (2,369 spares at six stages as placed), spares-selftest, spare-reach and the command's step passed::
+
+    signoff: 28 passed, 0 failed
+
+Release 1.2.1 was not run by it, since the archive was not yet committed when it ran.

@@ -56,4 +56,4 @@ release-1.2a,2026-12-27,8b4fbbb,eco (stopped: 526 router markers after five atte
 eco-7,2026-12-28,4c7dfe0,eco (development: joined cut ends; no DRT-1231 in the first pass, 237 markers; stopped by hand in the second pass),-,-,-,-,-,-,-
 release-1.2,2026-12-28,4c7dfe0,signoff (attempt 3: six nets open after the join; SIGNOFF FAIL on routing lvs parasitics slack),24.9,0.0,-1.1,-,10,15552.4,124039
 release-1.2,2026-12-28,c995a42,signoff (attempt 4: SIGNOFF FAIL on slack alone; hold -1.1 ps at FF on scan_in[1] to a scan input),24.9,0.0,-1.1,-,0,15552.4,124039
-release-1.2,2026-12-28,b3d8c57,signoff (attempt 5: SIGNOFF PASS; the release run of 1.2),24.9,0.0,6.6,-,0,15553.4,124053
+release-1.2,2026-12-28,b3d8c57,signoff (attempt 5: SIGNOFF PASS; 28 of 28 project steps; the release run of 1.2; 04:14 to 06:00),24.9,0.0,6.6,-,0,15553.4,124053

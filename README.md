@@ -10,7 +10,7 @@ The picture shows the routed block of release 1.2 (release-1.2, ECO and later st
 
 Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13 and running `make signoff`. Later commits carry the ECO's hold guard, so from the ECO stage on they build a layout that differs from release-1.1's by the guard's extra buffers (eco-6).
 
-**Release 1.2: signed off.** Release 1.2 is the release run release-1.2 (runs/release-1.2.rst), which ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with the project's checks and self-tests (runs/release-1.2.rst, Project steps). It is release-1.2a's build resumed: `make signoff` started from an empty `build/` on a fresh clone of 9a4e63e, stopped in its ECO stage, and was started again in the same build folder at later commits that change only the ECO stage and the steps after it, so its ECO, finishing, views and checks are those of b3d8c57; a run of one commit from an empty folder has not been made for release 1.2. Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area, 0.3 uW of leakage at TT) and nothing else to the design (doc/floorplan.rst, Spare cells). Its ECO joins the wires that the router left cut on pins before its own detailed route, and mends input paths' hold at FF as the command reads them. Hold is at least +6.6 ps in every mode and corner (+7.5 ps at FF in func, +6.6 ps in shift), so the 6 ps kept for the chip's flat timing is met. Its final database is kept in `release/tmr-1.2.odb.xz` (30.8 MB) with the SHA-256 sums and sizes of the archive, the GDS and every view in `release/tmr-1.2.sha256`; it read back equal to the release database. Against release-1.1: 124,053 cells (+2,028), 15,553.4 um² of cell area (+226.6, +1.5%), 876,784 um of wire (-842), 78.11 mW on the workload (+0.03) and 40.99 mW without the SRAMs (+0.02).
+**Release 1.2: signed off.** Release 1.2 is the release run release-1.2 (runs/release-1.2.rst), which ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing (28 of 28 steps). It is release-1.2a's build resumed: `make signoff` started from an empty `build/` on a fresh clone of 9a4e63e, stopped in its ECO stage, and was started again in the same build folder at later commits that change only the ECO stage and the steps after it, so its ECO, finishing, views and checks are those of b3d8c57; a run of one commit from an empty folder has not been made for release 1.2. Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area, 0.3 uW of leakage at TT) and nothing else to the design (doc/floorplan.rst, Spare cells). Its ECO joins the wires that the router left cut on pins before its own detailed route, and mends input paths' hold at FF as the command reads them. Hold is at least +6.6 ps in every mode and corner (+7.5 ps at FF in func, +6.6 ps in shift), so the 6 ps kept for the chip's flat timing is met. Its final database is kept in `release/tmr-1.2.odb.xz` (30.8 MB) with the SHA-256 sums and sizes of the archive, the GDS and every view in `release/tmr-1.2.sha256`; it read back equal to the release database. Against release-1.1: 124,053 cells (+2,028), 15,553.4 um² of cell area (+226.6, +1.5%), 876,784 um of wire (-842), 78.11 mW on the workload (+0.03) and 40.99 mW without the SRAMs (+0.02).
 
 **Release 1.2.1: ready, not run.** The change that makes the framing error counters saturate and `ID` read 0x544D5202 is kept as patches in `eco/patches` with its bench run and eleven mutants of its own (all caught), a list of 22 spare connections from four groups, a metal-only stage that refuses any start but release 1.2's recorded archive, its own sign-off configuration and the whole sequence (`make signoff-1.2.1`). On a placed stand-in with spares the equivalence item proved all 12,189 registers against the patched RTL synthesised afresh, the unchanged netlist failed on the 34 changed registers, and the steps that need no routed layout passed (9 of 9). Release 1.2's archive is now in `release/`, but no run of `make signoff-1.2.1` has been made. Its metal-only stage joins the archive's cut wires first, as the ECO stage does.
 
@@ -23,7 +23,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
 | core clock, 5% OCV, extracted parasitics | 941 ps, setup slack ≥ 0 in every mode and corner | +17.0 ps (func, SS), +150.9 (TT), +206.0 (FF); +301.8 ps (shift, SS). A second `make signoff` of commit 129ed5b, on another machine of the same kind, read +12.1 ps at SS: the detailed router varies between builds, so a rebuild's setup varies by about 5 ps | +30.7 ps (func, SS), +139.2 (TT), +184.7 (FF); +217.2 ps (shift, SS) (release-1.1, 9f7ae13). The first release run of 1.1 read +30.8 ps at SS (release-1.1a) | +24.9 ps (func, SS), +170.4 (TT), +213.9 (FF); +280.0 ps (shift, SS) (release-1.2, b3d8c57) |
-| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | +22.4 ps at SS, +16.3 at TT, +5.7 at FF, the same in both modes, with `scan_en` timed in the shift mode (release-1.1, 9f7ae13): the 6 ps kept is missed by 0.3 ps at FF, see the open items. With the ECO's hold guard (b7e541a) on the same routed database: +22.8 ps at SS, +17.0 at TT, +8.2 at FF (eco-6) | +20.3 ps at SS, +15.0 at TT, +7.5 at FF, the same in both modes, with `scan_en` timed in the shift mode (release-1.2, b3d8c57) |
+| hold | ≥ 0 in every mode and corner, and 6 ps kept for the chip's flat timing | +10.9 ps at SS, +9.6 at TT, +7.4 at FF, the same in both modes, with `scan_en` held constant | +22.4 ps at SS, +16.3 at TT, +5.7 at FF, the same in both modes, with `scan_en` timed in the shift mode (release-1.1, 9f7ae13): the 6 ps kept is missed by 0.3 ps at FF, see the open items. With the ECO's hold guard (b7e541a) on the same routed database: +22.8 ps at SS, +17.0 at TT, +8.2 at FF (eco-6) | +20.3 ps at SS, +15.0 at TT, +7.5 at FF in func, and +14.8, +11.0 and +6.6 ps in shift, with `scan_en` timed in the shift mode (release-1.2, b3d8c57): the 6 ps kept is met at every corner |
 | `scan_en` in shift mode | 40% input budget, hold at every corner | not timed; on its layout with `scan_en` timed, setup +2,386.1 ps and hold -6.2 ps at SS on 16 SE pins (scan-en-1) | timed to every SE pin and signed off: hold inside the shift mode's worst of +22.4 ps at SS, +16.3 at TT and +5.7 at FF; setup inside the shift mode's worst of +217.2 ps at SS (release-1.1, 9f7ae13) | timed to every SE pin and signed off: hold inside the shift mode's worst of +14.8 ps at SS, +11.0 at TT and +6.6 at FF; setup inside its worst of +280.0 ps at SS (release-1.2, b3d8c57) |
 | engine loops (accumulate, compare, terminate) at SS | positive slack, no exception | +125.5, +53.5 and +299.8 ps, no exception in either mode (release-1.0 steps) | +148.6, +68.4 and +197.8 ps, no exception in either mode (release-1.1 steps, 9f7ae13) | +147.0, +69.6 and +254.6 ps, no exception in either mode (release-1.2, b3d8c57) |
 | clock-pin slew at TT (ASAP7) | ≤ 60 ps | 50.0 ps (55.9 at SS, 48.6 at FF) | 31.0 ps (37.3 at SS, 28.8 at FF) (release-1.1, 9f7ae13) | 21.7 ps (29.6 at SS, 17.9 at FF) (release-1.2, b3d8c57) |
@@ -70,7 +70,7 @@ The test command of every landing is
 
     make ci
 
-It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of b3d8c57 with an empty HOME it passed 19 of 19 steps in 516 s (4c7dfe0: 494 s; 8b4fbbb: 489 s).
+It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of b0ae1f1, which holds release 1.2's archive, with an empty HOME it passed 19 of 19 steps in 498 s (b3d8c57: 516 s; 4c7dfe0: 494 s).
 
 The whole sign-off is
 
