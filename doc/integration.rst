@@ -138,7 +138,7 @@ The two clocks meet inside the block only in two-flop synchronizers and two four
    * - ``hresetn``
      - released on an ``hclk`` rising edge
      - 4 ``hclk`` cycles
-     - an AHB-Lite input on ``hclk`` with the 1.25 ns budget
+     - an AHB-Lite input on ``hclk``; the 1.25 ns budget applies to its release
 
 The lengths and their derivation are in Interface, Resets, and in Clock domains and crossings, Minimum lengths. The resets may be applied in any order and may overlap.
 

@@ -174,7 +174,7 @@ A window is 36 rows of 36 samples for one list of one CU. The CU's origin is at 
 
 Bit 120 of every beat gives the window's list (0 for L0, 1 for L1). Bits 127:121 must be 0 and are ignored. The list is taken from the window's first beat.
 
-Windows of one list must be sent in the order of the commands that use that list. The windows of the two lists are independent, so a bi-predicted CU may send its L0 and L1 windows in either order or interleaved by whole windows. A window may be sent before or after its command, but a source must never wait for a window to be accepted before sending an earlier command. The block stores up to two windows per list: the one that the current CU is searching and the next one. When the next window of a list has no free bank, its beats wait in the block's input buffer and ``win_tready`` falls, so a window for the other list waits behind it.
+Windows of one list must be sent in the order of the commands that use that list. A bi-predicted CU may send its L0 and L1 windows in either order or interleaved by whole windows, but no window may be sent before every window of the CUs two or more commands earlier. A window may be sent before or after its command, but a source must never wait for a window to be accepted before sending an earlier command. The block stores up to two windows per list: the one that the current CU is searching and the next one. Each stream has an input buffer of two beats. When the next window of a list has no free bank, its beats wait in the block's input buffer and ``win_tready`` falls, so a window for the other list waits behind it.
 
 The block counts beats. A window ends after its 108th beat whatever ``win_tlast`` says, and each beat whose ``win_tlast`` disagrees with the count increments the window framing error counter (register ``FRAMING``).
 
@@ -201,7 +201,7 @@ Word ``4+j`` holds rows ``4j`` to ``4j+3`` in that order, each as columns -4, -3
 Commands
 --------
 
-A command starts one CU. The command queue accepts a command when it has room and the core holds a valid configuration (see Resets).
+A command starts one CU. The command queue accepts a command when it has room and the core holds a valid configuration (see Resets). The command queue holds four commands that have not started.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ Counters
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released synchronously inside the block. It must stay low for at least 16 ``clk`` cycles. ``hresetn`` must stay low for at least 4 ``hclk`` cycles and is released on an ``hclk`` rising edge. The two resets may be applied in any order and may overlap.
+``rst_n`` is asserted asynchronously and released synchronously inside the block. It must stay low for at least 16 ``clk`` cycles. ``hresetn`` must stay low for at least 4 ``hclk`` cycles and is released on an ``hclk`` rising edge. ``hresetn`` may be asserted at any time and acts from the next ``hclk`` rising edge. The minimum reset lengths hold for an ``hclk`` period of more than 2 and less than 3.25 ``clk`` periods. The two resets may be applied in any order and may overlap.
 
 ``win_tready``, ``tpl_tready``, ``cmd_ready`` and ``res_valid`` fall to 0 within three ``clk`` cycles after ``rst_n`` falls, when the synchronized reset arrives, and stay 0 until the core is out of reset. A partner must therefore stop transferring on its own ``rst_n``. While ``hresetn`` is low, the slave gives OKAY responses with ``ahb_hrdata`` of zero and ignores transfers.
 
