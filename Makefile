@@ -19,7 +19,8 @@ include model/model.mk
 ci:
 	scripts/ci_steps.sh
 
-# the whole sign-off from a clean checkout: layout to GDS, views, the sign-off command and the project's checks
+# the whole sign-off from a clean checkout: the final layout (release 1.2's archive reopened, or with
+# LAYOUT_FROM=flow every stage from the RTL), views, the sign-off command and the project's checks
 signoff:
 	scripts/signoff_steps.sh
 

@@ -39,3 +39,25 @@ archive-open: $(ARCHIVE_DATABASE)
 
 $(ARCHIVE_DATABASE): $(ARCHIVE_MANIFEST) $(ARCHIVE_FILES)
 	$(ARCHIVE) open
+
+# the released layout as the final layout (LAYOUT_FROM = archive, flow/backend.mk): the database
+# unpacked from release $(RELEASE)'s archive, its sum held to the manifest, is copied
+# unchanged to 6_final.odb, and flow/reopen.tcl writes the DEF, netlist, GDS and SPEF from it
+ifeq ($(LAYOUT_FROM),archive)
+REOPEN_INPUTS := $(ARCHIVE_DATABASE) flow/reopen.tcl flow/report.tcl $(FLOW_SETUP) $(FUNC_SDC)
+
+$(FLOW_BUILD)/6_final.stamp: $(ARCHIVE_DATABASE) FORCE
+	$(call content_stamp,$(REOPEN_INPUTS))
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	@test -n "$(ARCHIVE_DATABASE_SHA256)" || { echo "flow: $(ARCHIVE_MANIFEST) gives no layout sum"; exit 1; }
+	@rm -f $@
+	@cp $(ARCHIVE_DATABASE) $@.part
+	@test "$$(sha256sum < $@.part | cut -d ' ' -f 1)" = "$(ARCHIVE_DATABASE_SHA256)" \
+	  || { echo "flow: the copy of $(ARCHIVE_DATABASE) is not the manifest's layout"; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@echo "flow: 6_final.odb is release $(RELEASE)'s layout, $(ARCHIVE_DATABASE_SHA256)"
+	@echo "flow: 6_final"
+	@$(BACKEND_OPENROAD) flow/reopen.tcl > $(FLOW_BUILD)/6_final.log 2>&1 || { tail -30 $(FLOW_BUILD)/6_final.log; rm -f $@; exit 1; }
+	@grep "^reopen" $(FLOW_BUILD)/6_final.log
+endif

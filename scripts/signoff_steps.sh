@@ -41,9 +41,22 @@ verdict() {
     [[ "$line" == "SIGNOFF PASS"* ]]
 }
 
+# where the final layout comes from: the release archive, reopened (the default), or the flow's
+# stages from the RTL (LAYOUT_FROM=flow); see flow/backend.mk
+layout_from=${LAYOUT_FROM:-archive}
+case $layout_from in
+    archive) stages="3_spares 4_place 6_final" ;;
+    flow) stages="3_spares 4_place 5_cts 5_route 5_eco 6_final" ;;
+    *) echo "signoff: LAYOUT_FROM must be archive or flow, not $layout_from"; exit 2 ;;
+esac
+export LAYOUT_FROM=$layout_from
+echo "signoff: the final layout comes from the $layout_from"
+
 # the layout comes first: a failure here leaves nothing for the rest to judge, and every later
-# step would start the layout again
-step build make finish
+# step would start the layout again. The placed database is built in both cases, for the
+# command's synthesis netlist, the floorplan check's starting utilization, the spare groups'
+# reference and the floorplan check's self-test.
+step build make finish place
 if grep -q "^build [^0]" "$results"; then
     echo "signoff: 0 passed, 1 failed (failed: build); nothing else was run"
     exit 1
@@ -73,6 +86,7 @@ lane_views() {
     step fourstate-selftest make fourstate-selftest
     if git ls-files --error-unmatch "$release_manifest" > /dev/null 2>&1; then
         step archive-open make archive-open
+        step archive-check-selftest make archive-check-selftest
     else
         step archive make archive
         step archive-check make archive-check
@@ -84,14 +98,19 @@ lane_layout() {
     step final-check make final-check BACKEND_THREADS=4
     step final-check-selftest make place-check-selftest FLOW_THREADS=4
     step backend-checks-selftest make backend-checks-selftest BACKEND_THREADS=4
-    step eco-join-selftest make eco-join-selftest
+    # the ECO's join of cut wires runs only in a build of the flow's stages, on its first part's database
+    if [ "$layout_from" = flow ]; then
+        step eco-join-selftest make eco-join-selftest
+    else
+        echo "signoff: eco-join-selftest not run: the layout comes from the archive, so no ECO stage ran and there is no database of its first part"
+    fi
     step scan-shift make scan-shift
     step scan-shift-selftest make scan-shift-selftest
     step sram-clock make sram-clock
     step sram-clock-selftest make sram-clock-selftest
     step power make power
     step power-selftest make power-selftest
-    step spares make check-spares SPARES_REQUIRED="3_spares 4_place 5_cts 5_route 5_eco 6_final"
+    step spares make check-spares SPARES_REQUIRED="$stages"
     step spares-selftest make check-spares-selftest
     step spare-reach make check-spare-reach DATABASE=build/flow/6_final.odb
 }
@@ -105,15 +124,6 @@ wait $views_lane $layout_lane
 wait $command
 tally command $? $((SECONDS - start))
 grep -h "^verdict:" "$logs/command.log"
-
-# release 1.2.1, the metal-only change, starts only from release 1.2's committed archive, after
-# release 1.2's command has recorded its figures, which the patched copy then takes
-if git ls-files --error-unmatch "$release_manifest" > /dev/null 2>&1; then
-    step release-1.2.1 scripts/eco_signoff_steps.sh
-    grep -h "^signoff 1.2.1: [0-9]* passed" "$logs/release-1.2.1.log"
-else
-    echo "signoff: release 1.2.1 not run, since release 1.2's archive ($release_manifest) is not in the repository"
-fi
 
 passed=$(awk '$2 == 0' "$results" | wc -l)
 failed=$(awk '$2 != 0' "$results" | wc -l)

@@ -18,9 +18,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM has a typical view only, so it carries 10% at every corner
+# the SRAM has a typical view only, so it carries 10% at every corner: on its delays, and on the
+# setup and hold times of its inputs. The timer scales a hold time by the early factor and a setup
+# time by the late one, so both check factors are 1.10 (55 ps in place of the view's 50).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
