@@ -7,7 +7,7 @@ endif
 BACKEND_THREADS := 8
 
 # where the final layout comes from: the release archive (flow/archive.mk), or the stages of this flow
-LAYOUT_FROM ?= archive
+LAYOUT_FROM ?= flow
 ifeq ($(filter $(LAYOUT_FROM),archive flow),)
 $(error LAYOUT_FROM must be archive or flow, not $(LAYOUT_FROM))
 endif

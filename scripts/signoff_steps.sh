@@ -41,9 +41,9 @@ verdict() {
     [[ "$line" == "SIGNOFF PASS"* ]]
 }
 
-# where the final layout comes from: the release archive, reopened (the default), or the flow's
-# stages from the RTL (LAYOUT_FROM=flow); see flow/backend.mk
-layout_from=${LAYOUT_FROM:-archive}
+# where the final layout comes from: the flow's stages from the RTL (the default), or the release
+# archive reopened as it stands (LAYOUT_FROM=archive); see flow/backend.mk
+layout_from=${LAYOUT_FROM:-flow}
 case $layout_from in
     archive) stages="3_spares 4_place 6_final" ;;
     flow) stages="3_spares 4_place 5_cts 5_route 5_eco 6_final" ;;
