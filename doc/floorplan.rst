@@ -186,7 +186,7 @@ Each row aligner takes its row stream select from a register of its own in the s
 
 The scan chains are then stitched (Scan). Every constant input gets a tie cell of its own beside it, because a single tie cell drove all 709 constant inputs across the die with 11.58 ns of slew in signoff-1. The ports are buffered, slew and capacitance are repaired, and setup is repaired with a margin of 10 ps, since the clock tree and routing take some of it back.
 
-The slow corner in functional mode is timed with scan flops, clock gates, 5% derates, 10% on the SRAMs and 28 ps of uncertainty, with ideal clocks and estimated wires. In place-11 no endpoint fails. The worst is ``gen_engine[4].u_cost_engine.accumulate_value[15]`` at 10.4 ps, the design has 115,957 cells (14,575.4 um2), and 0.2% of them are SLVT. Hold reads -11.2 ps with ideal clocks and is repaired after the clock tree.
+The slow corner in functional mode is timed with scan flops, clock gates, 5% derates, 10% on the SRAM's delays and on its setup and hold times, and 28 ps of uncertainty, with ideal clocks and estimated wires. In place-11, which ran with the 10% on the SRAM's delays alone, no endpoint fails. The worst is ``gen_engine[4].u_cost_engine.accumulate_value[15]`` at 10.4 ps, the design has 115,957 cells (14,575.4 um2), and 0.2% of them are SLVT. Hold reads -11.2 ps with ideal clocks and is repaired after the clock tree.
 
 The accumulate, compare and terminate loop of every engine, taken as the paths that end on its ``accumulator`` and ``stop`` registers, has from 61.7 ps (engine 0) to 229.4 ps (engine 6) of slack in place-11, and no exception touches it. ``build/flow/reports/4_place_engines.txt`` lists each engine's worst loop path and its worst path overall.
 

@@ -5,7 +5,7 @@ tmr,core_area_um2,50654.4
 tmr,die_area_um2,52617.7
 tmr,excepted_endpoints,37431
 tmr,exceptions,14
-tmr,hold_slack_ns,0.006566
+tmr,hold_slack_ns,0.006121
 tmr,max_delays_ns,10.941
 tmr,period_ns,0.941
 tmr,power_mw,78.1062
