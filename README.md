@@ -43,7 +43,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 | scan chains | 8 on `clk` and 1 on `hclk`, ≤ 1,500 flops each, `clk` chains balanced | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.0 steps) | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.1 steps) (release-1.1, 9f7ae13) | 1,461 to 1,464 on `clk`, 483 on `hclk`, every chain shifted with no wrong bit (release-1.2b) |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 90%, 85% (release-1.1, 9f7ae13) | 90%, 85% (release-1.2b) |
 | coverage | 90% of lines and branches | 99.85%, 99.68% | 99.85%, 99.69% (release-1.1, 9f7ae13) | 99.85%, 99.69% (release-1.2b) |
-| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 662 s on a fresh clone of 25959a5 with an empty HOME, 13 of 13 steps, the lock item passing (674 s at 3cbdb01, 709 s at ec1ba32) | 516 s on a fresh clone of b3d8c57 with an empty HOME, 19 of 19 steps, the lock item passing |
+| CI time | about 20 minutes | 571 s on a fresh clone, 11 of 11 steps (ci-1) | 662 s on a fresh clone of 25959a5 with an empty HOME, 13 of 13 steps, the lock item passing (674 s at 3cbdb01, 709 s at ec1ba32) | 740 s on a fresh clone of c74f2ef with an empty HOME, 19 of 19 steps, the lock item passing (516 s at b3d8c57) |
 
 ## Open items of release 1.2
 
@@ -72,7 +72,7 @@ The test command of every landing is
 
     make ci
 
-It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of b0ae1f1, which holds release 1.2's archive, with an empty HOME it passed 19 of 19 steps in 498 s (b3d8c57: 516 s; 4c7dfe0: 494 s).
+It runs the model's self-test, checks that the generated cases are reproducible, and then side by side, at 15 threads in all: the sign-off command's lock, design, bench, coverage and mutant checks; the step-latency, four-state and SRAM clock simulations with their self-tests, then the sign-off command's design and bench items on the project with release 1.2.1's patches; and the flow through placement followed by the floorplan check with the spare groups, the spare and reach checks and their self-tests, the floorplan check's self-test and the sign-off command's early check on the placed database. It ends with the wall time and a line giving the number of steps passed and failed. From a fresh clone of c74f2ef with an empty HOME it passed 19 of 19 steps in 740 s, 523 s of them in the placement (b0ae1f1: 498 s; b3d8c57: 516 s).
 
 The whole sign-off is
 
