@@ -244,7 +244,7 @@ Note that outputs counted from the block's clock pin miss their budgets unless t
 Hold margin
 ~~~~~~~~~~~
 
-The block's hold is mended to +6 ps at SS and FF, with a guard of 1.5 ps on the ECO's own reading, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl`` and ``flow/eco_cells.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. release-1.2b reads +20.3 ps at SS, +15.0 ps at TT and +6.1 ps at FF in the functional mode, and +14.8, +11.0 and +6.1 ps in the shift mode, with ``scan_en`` timed in the shift mode. At FF the worst path in both modes runs from ``u_cu_sequencer.template_write[1]`` into the template SRAM's ``addr_in[4]`` and keeps 0.12 ps more than the 6 ps; two more inputs of the template SRAM lie within 0.4 ps of it (``addr_in[3]`` at +6.33 ps and ``addr_in[0]`` at +6.48 ps). The SRAM's timing view is typical only, and the constraints give its setup and hold times 10% at every corner, so each SRAM input's hold time is 55 ps where the view gives 50. Release 1.2's ECO stage mended hold with the view's hold times of 50 ps.
+The block's hold is mended to +6 ps at SS and FF, with a guard of 1.5 ps on the ECO's own reading, in both modes, on extracted parasitics (the ECO stage, ``flow/eco.tcl`` and ``flow/eco_cells.tcl``). The 6 ps are left for the chip's flat timing, in which a block's hold reads a few picoseconds worse than it does alone. release-1.2b reads +20.3 ps at SS, +15.0 ps at TT and +6.1 ps at FF in the functional mode, and +14.8, +11.0 and +6.1 ps in the shift mode, with ``scan_en`` timed in the shift mode. At FF the worst path in both modes runs from ``u_cu_sequencer.template_write[1]`` into the template SRAM's ``addr_in[4]`` and keeps 0.12 ps more than the 6 ps. Two more inputs of the template SRAM lie within 0.4 ps of it (``addr_in[3]`` at +6.33 ps and ``addr_in[0]`` at +6.48 ps). The SRAM's timing view is typical only, and the constraints give its setup and hold times 10% at every corner, so each SRAM input has a hold time of 55 ps where the view gives 50. Release 1.2's ECO stage mended hold with the view's hold times of 50 ps.
 
 Power
 -----

@@ -10,7 +10,7 @@ The picture shows the routed block of release 1.2 (release-1.2, ECO and later st
 
 Release 1.0 is the release run release-1.0 (runs/release-1.0.rst), `make signoff` from an empty `build/` on a fresh clone of commit 2ee3c4a, which ended with SIGNOFF PASS, 28 checks passed. It is rebuilt by checking out 2ee3c4a and running `make signoff`; release 1.1 by checking out 9f7ae13 and running `make signoff`. Later commits carry the ECO's hold guard, so from the ECO stage on they build a layout that differs from release-1.1's by the guard's extra buffers (eco-6).
 
-**Release 1.2: signed off.** Release 1.2's sign-off of record is the run release-1.2b (runs/release-1.2b.rst): `make signoff` from an empty `build/` on a fresh clone of commit dcb1658, whose default then took the final layout unchanged from release 1.2's archive (what `make signoff-archive` does from commit 1c79f4d on), and ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing (26 of 26 steps). Its constraints give the SRAM's setup and hold times, as well as its delays, the 10% that its typical-only view calls for. Hold is at least +6.1 ps in every mode and corner: +6.1 ps at FF in both modes, on the template SRAM's `addr_in[4]`, whose hold time is 55 ps with the 10%, so the 6 ps kept for the chip's flat timing is met, by 0.1 ps. Setup is +24.9 ps at SS. The layout is that of the release run release-1.2 (runs/release-1.2.rst): release-1.2a's build resumed, `make signoff` started from an empty `build/` on a fresh clone of 9a4e63e, stopped in its ECO stage, and started again in the same build folder at later commits that change only the ECO stage and the steps after it, so its ECO and finishing are those of b3d8c57; a build of the layout by one commit from an empty folder has not been made. Its final database is kept in `release/tmr-1.2.odb.xz` (30.8 MB) with the SHA-256 sums and sizes of the archive, the GDS and every view in `release/tmr-1.2.sha256`. release-1.2b's views from that database equal the manifest's byte for byte but for the GDS and the SPEFs, which differ only in the dates that their writers put in them (the record says how this was read). Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area, 0.3 uW of leakage at TT) and nothing else to the design (doc/floorplan.rst, Spare cells). Against release-1.1: 124,053 cells (+2,028), 15,553.4 um² of cell area (+226.6, +1.5%), 876,784 um of wire (-842), 78.11 mW on the workload (+0.03) and 40.99 mW without the SRAMs (+0.02).
+**Release 1.2: signed off.** Release 1.2's sign-off of record is the run release-1.2b (runs/release-1.2b.rst): `make signoff` from an empty `build/` on a fresh clone of commit dcb1658, whose default then took the final layout unchanged from release 1.2's archive (what `make signoff-archive` does from commit 1c79f4d on), and ended with SIGNOFF PASS from the sign-off command, 28 checks passed and the rest not applicable, in both modes at SS, TT and FF with `scan_en` timed in the shift mode, and with every project check and self-test passing (26 of 26 steps). Its constraints give the SRAM's setup and hold times, as well as its delays, the 10% that its typical-only view calls for. Hold is at least +6.1 ps in every mode and corner, so the 6 ps kept for the chip's flat timing is met by 0.1 ps. The worst endpoint, in both modes at FF, is the template SRAM's `addr_in[4]`, whose hold time is 55 ps with the 10%. Setup is +24.9 ps at SS. The layout is that of the release run release-1.2 (runs/release-1.2.rst): release-1.2a's build resumed, `make signoff` started from an empty `build/` on a fresh clone of 9a4e63e, stopped in its ECO stage, and started again in the same build folder at later commits that change only the ECO stage and the steps after it, so its ECO and finishing are those of b3d8c57; a build of the layout by one commit from an empty folder has not been made. Its final database is kept in `release/tmr-1.2.odb.xz` (30.8 MB) with the SHA-256 sums and sizes of the archive, the GDS and every view in `release/tmr-1.2.sha256`. release-1.2b's views from that database equal the manifest's byte for byte but for the GDS and the SPEFs, which differ only in the dates that their writers put in them (the record says how this was read). Release 1.2 adds 103 groups of spare cells for changes made by metal and vias alone (2,266 RVT combinational cells and 103 tie-low cells, 261.3 um², 1.7% of release-1.1's cell area, 0.3 uW of leakage at TT) and nothing else to the design (doc/floorplan.rst, Spare cells). Against release-1.1: 124,053 cells (+2,028), 15,553.4 um² of cell area (+226.6, +1.5%), 876,784 um of wire (-842), 78.11 mW on the workload (+0.03) and 40.99 mW without the SRAMs (+0.02).
 
 **Release 1.2.1: ready, not run.** The change that makes the framing error counters saturate and `ID` read 0x544D5202 is kept as patches in `eco/patches` with its bench run and eleven mutants of its own (all caught), a list of 22 spare connections from four groups, a metal-only stage that refuses any start but release 1.2's recorded archive, its own sign-off configuration and the whole sequence (`make signoff-1.2.1`, which runs at this commit and is not a step of `make signoff`). On a placed stand-in with spares the equivalence item proved all 12,189 registers against the patched RTL synthesised afresh, the unchanged netlist failed on the 34 changed registers, and the steps that need no routed layout passed (9 of 9). Release 1.2's archive is now in `release/`, but no run of `make signoff-1.2.1` has been made. Its metal-only stage joins the archive's cut wires first, as the ECO stage does.
 
