@@ -59,3 +59,4 @@ release-1.2,2026-12-28,c995a42,signoff (attempt 4: SIGNOFF FAIL on slack alone; 
 release-1.2,2026-12-28,b3d8c57,signoff (attempt 5: SIGNOFF PASS; 28 of 28 project steps; the release run of 1.2; 04:14 to 06:00),24.9,0.0,6.6,-,0,15553.4,124053
 sram-derate-1,2026-12-28,uncommitted (the SDCs of dcb1658),timing group on release 1.2's archive with the SRAM's checks derated (SIGNOFF PARTIAL; 8 of 8 checks passed; hold +6.1 ps at FF; no change called for),24.9,0.0,6.1,-,-,15553.4,124053
 release-1.2b,2026-12-28,dcb1658,signoff of release 1.2's archived layout with the SRAM's checks derated (SIGNOFF PASS; 26 of 26 project steps; 17:11 to 18:52),24.9,0.0,6.1,-,0,15553.4,124053
+rebuild-1,2026-12-28,c74f2ef,eco (development: make signoff of every stage with the SRAM's checks derated; 0 router markers; 32 ECO buffers; ended by the session in the ECO's detailed route),22.6,0.0,-2.6,-,0,-,-

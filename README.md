@@ -49,7 +49,7 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 - The release run of 1.2 is a resumed build (Status above): its layout up to the detailed route comes from 9a4e63e, and its ECO and everything after from b3d8c57. The flow before the ECO stage is the same in both commits, but no single commit has built release 1.2 from an empty folder.
 - Release 1.2.1 has not been run.
-- No `make signoff` of every stage has been run since the SRAM's checks were derated (dcb1658), so the flow's stages have not yet repaired hold against the 55 ps hold times; release 1.2's layout meets them as it stands (release-1.2b).
+- No `make signoff` of every stage has ended since the SRAM's checks were derated (dcb1658). rebuild-1 (runs/rebuild-1.rst), such a run of c74f2ef, reached the ECO's detailed route before the session ended: its routing stage routed with 0 markers and +22.6 ps of setup at SS, and the ECO read hold at FF at its 7.5 ps target after 32 buffers, but no sign-off figure came from it. Release 1.2's layout meets the 55 ps hold times as it stands (release-1.2b).
 - Hold at FF is +6.1 ps in both modes (release-1.2b), at the template SRAM's `addr_in[4]`, whose hold time carries the 10% of the SRAM's typical-only view: the 6 ps kept for the chip's flat timing is met by 0.1 ps, and two more template SRAM inputs lie within 0.4 ps of it (`addr_in[3]` at +6.33 ps, `addr_in[0]` at +6.48 ps). The layout was not changed for them.
 - The ECO joins only the router's truncated cut ends on pins: 12 on 11 nets in release-1.2, and none left that could stop its route. In the run's third attempt the join also took 46 ends written with the default extension, and 6 of those pieces were lost in the ECO's route, leaving six nets open. The command's routing item found them; the flow itself checks no opens after the ECO.
 - Input paths' hold at FF: the flow's sessions load the slow and the fast corner together, and so take another register as the inputs' reference than the command does, 20.0 ps later at FF in release-1.2. Every stage before the ECO therefore reads input paths' hold at FF about 20 ps better than sign-off does. Only the ECO's second part corrects for it: in release-1.2 it added 14 buffers on input paths, among them the scan input that the command read at -1.1 ps in the run's fourth attempt.
