@@ -66,4 +66,4 @@ On the ECO's own reading, with the changed nets estimated from placement, hold a
 What was not reached
 --------------------
 
-The ECO's detailed route of the 64 changed nets was running when the session ended, after 22:13. Its result, the finishing stage, the views, the sign-off command and the project's checks were not reached, so this run gives no sign-off figure, and whether a build of every stage from c74f2ef signs off is still open.
+The ECO's detailed route of the 64 changed nets ran without a DRT-1231 stop and was in its fourth pass at 22:32 (markers after each pass so far: 438, 211, 206) when the session ended. Its result, the finishing stage, the views, the sign-off command and the project's checks were not reached, so this run gives no sign-off figure, and whether a build of every stage from c74f2ef signs off is still open.
