@@ -259,6 +259,13 @@ selftest)
     mkdir -p "$area"
     missed=""
 
+    # the committed archive's own layout is the reference of every check below, so that the
+    # self-test reads the same in a build of every stage, whose final layout is a new one, as
+    # on the archived layout
+    own=$area/reference/tmr-$release.$format
+    unpack_checked "$own"
+    export ARCHIVE_REFERENCE=$own
+
     # the same archive with one byte changed, and the manifest with one digit of its sum changed
     base=$folder/$stem
     for fault in byte sum; do
@@ -287,8 +294,7 @@ selftest)
     # a copy that moves one cell and drops one routed segment, packed with its own manifest
     damaged=$area/damaged
     mkdir -p "$damaged/release"
-    unpack_checked "$damaged/tmr-$release.$format"
-    LAYOUT=$damaged/tmr-$release.$format DAMAGED=$damaged/damaged.$format LEF_FILES="$(lef_files)" \
+    LAYOUT=$own DAMAGED=$damaged/damaged.$format LEF_FILES="$(lef_files)" \
         openroad -python -no_splash -exit -threads 1 scripts/archive_layout.py > "$damaged.log" 2>&1 \
         || { tail -20 "$damaged.log"; fail "cannot damage a copy of the archive"; }
     grep "^archive: damaged" "$damaged.log"
@@ -297,7 +303,7 @@ selftest)
         entry archive "$damaged/release/$stem"
         entry layout "$damaged/damaged.$format"
     } > "$damaged/release/tmr-$release.sha256"
-    rm -f "$damaged/tmr-$release.$format" "$damaged/damaged.$format"
+    rm -f "$damaged/damaged.$format"
     ARCHIVE_DIR=$damaged/release ARCHIVE_WORK=$damaged "$0" check > "$damaged/check.log" 2>&1
     status=$?
     grep "^archive: \|^  " "$damaged/check.log"
@@ -308,6 +314,7 @@ selftest)
         && grep -qF "  archive:  $cell " "$damaged/check.log" || missed="$missed cell"
     [ -n "$net" ] && grep -q "wires .*DIFFER: 0 only in the archive, 1 only in the release" "$damaged/check.log" \
         && grep -qF "  release:  $net " "$damaged/check.log" || missed="$missed segment"
+    rm -f "$own"
     if [ -z "$missed" ]; then
         echo "archive-selftest: PASS, the changed byte and the changed sum were refused by check and open, the moved cell and the missing segment were found"
     else
