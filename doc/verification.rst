@@ -236,7 +236,7 @@ The floorplan check of the placed design (``scripts/check_floorplan.tcl``) runs 
 
 ``scripts/check_spare_reach.tcl`` (``make check-spare-reach``) counts the spares of each kind within 20 um of the logic that release 1.2.1 changes, the registers and incrementer cells of the two framing counters and the read-data registers and address decoder of ``ID``, and fails when the groups in reach cannot supply the needs of ``eco/reach.tsv``. Its self-test raises each need in turn past what the groups supply.
 
-``make archive-check`` (``scripts/archive_layout.sh``) checks the SHA-256 of the release archive and of each of its parts against the release manifest, reads the archive back in a fresh OpenROAD session and compares it with the release database, kind by kind: outline, rows, tracks, instances with their masters, places, orientations and placement status, pin connections, nets, pins and their shapes, routed wires and vias, special wiring, via definitions, blockages, dont_touch and halos. It fails on any difference and on a kind that is missing from either dump. ``make archive-check-selftest`` passes only if a changed byte of the archive and a changed digit of the manifest are refused and a copy with one cell moved by one site and one M2 segment removed is found to differ.
+``make archive-check`` (``scripts/archive_layout.sh``) checks the SHA-256 of the release archive and of each of its parts against the release manifest, reads the archive back in a fresh OpenROAD session and compares it with the release database, kind by kind: outline, rows, tracks, instances with their masters, places, orientations and placement status, pin connections, nets, pins and their shapes, routed wires and vias, special wiring, via definitions, blockages, dont_touch and halos. It fails on any difference and on a kind that is missing from either dump. ``make archive-check-selftest`` passes only if a changed byte of the archive and a changed digit of the manifest are refused and a copy with one cell moved by one site and one routed segment removed is found to differ, with that cell and that segment named among the differences. Its checks compare with the layout unpacked from the committed archive, not with ``build/flow/6_final.odb``, so it reads the same after a build of every stage, whose final layout is a new one, as on the archived layout.
 
 ``make power`` (``flow/power.tcl``, ``scripts/power/activity.sh``) simulates the final netlist on the workload run in Verilator, with the cell functions from the kit's typical Liberty, writes the activity of every pin as SAIF, and reads the power of the routed database at TT with its extracted parasitics. It gives the power by group (SRAMs, clock network, registers, combinational logic, leakage), and again with the specification's fixed figure for each SRAM added, on which the sign-off command's power figure rests. It fails when more than 1% of the pins have no simulated activity, when the simulated clock period differs from the SDC's, when a loaded net has no parasitics, or when the groups do not add up to the timer's total. ``make power-selftest`` runs it on six bad inputs (power-flow-1).
 
