@@ -53,10 +53,11 @@ spares-1,2026-12-27,b2d9691,eco (stopped: 497 router markers after the scan_en t
 spares-1,2026-12-27,9a4e63e,eco (fourth try: three stops on DRT-1231; stopped by hand in its fourth attempt to free memory for the release run),-,-,-,-,-,-,-
 release-1.2a,2026-12-27,9a4e63e,route (detailed; extracted before the ECO; 1 marker left),28.4,0.0,3.1,0,1,-,-
 release-1.2a,2026-12-27,8b4fbbb,eco (stopped: 526 router markers after five attempts),25.0,0.0,7.6,-,526,-,-
-eco-7,2026-12-28,4c7dfe0,eco (development: joined cut ends; no DRT-1231 in the first pass, 237 markers; stopped by hand in the second pass),-,-,-,-,-,-,-
+eco-7,2026-12-28,4c7dfe0,eco (development: joined cut ends; no DRT-1231 in the first pass; 237 markers; stopped by hand in the second pass),-,-,-,-,-,-,-
 release-1.2,2026-12-28,4c7dfe0,signoff (attempt 3: six nets open after the join; SIGNOFF FAIL on routing lvs parasitics slack),24.9,0.0,-1.1,-,10,15552.4,124039
 release-1.2,2026-12-28,c995a42,signoff (attempt 4: SIGNOFF FAIL on slack alone; hold -1.1 ps at FF on scan_in[1] to a scan input),24.9,0.0,-1.1,-,0,15552.4,124039
 release-1.2,2026-12-28,b3d8c57,signoff (attempt 5: SIGNOFF PASS; 28 of 28 project steps; the release run of 1.2; 04:14 to 06:00),24.9,0.0,6.6,-,0,15553.4,124053
 sram-derate-1,2026-12-28,uncommitted (the SDCs of dcb1658),timing group on release 1.2's archive with the SRAM's checks derated (SIGNOFF PARTIAL; 8 of 8 checks passed; hold +6.1 ps at FF; no change called for),24.9,0.0,6.1,-,-,15553.4,124053
 release-1.2b,2026-12-28,dcb1658,signoff of release 1.2's archived layout with the SRAM's checks derated (SIGNOFF PASS; 26 of 26 project steps; 17:11 to 18:52),24.9,0.0,6.1,-,0,15553.4,124053
 rebuild-1,2026-12-28,c74f2ef,eco (development: make signoff of every stage with the SRAM's checks derated; 0 router markers; 32 ECO buffers; ended by the session in the ECO's detailed route),22.6,0.0,-2.6,-,0,-,-
+rebuild-2,2026-12-29,3b990a0,signoff (development: make signoff of every stage with the SRAM's checks derated; SIGNOFF PASS; 27 of 27 project steps; 14:42 to 19:58; not archived),25.6,0.0,7.7,-,0,15553.3,124061

@@ -47,9 +47,9 @@ The release 1.0 column comes from the release run release-1.0 (runs/release-1.0.
 
 ## Open items of release 1.2
 
-- The release run of 1.2 is a resumed build (Status above): its layout up to the detailed route comes from 9a4e63e, and its ECO and everything after from b3d8c57. The flow before the ECO stage is the same in both commits, but no single commit has built release 1.2 from an empty folder.
+- The release run of 1.2 is a resumed build (Status above): its layout up to the detailed route comes from 9a4e63e, and its ECO and everything after from b3d8c57. The flow before the ECO stage is the same in both commits, but no single commit has built release 1.2's layout from an empty folder. rebuild-2 built a layout by one commit from an empty folder, with the SRAM's checks derated, and signed it off, but that layout is not release 1.2's.
 - Release 1.2.1 has not been run.
-- No `make signoff` of every stage has ended since the SRAM's checks were derated (dcb1658). rebuild-1 (runs/rebuild-1.rst), such a run of c74f2ef, reached the ECO's detailed route before the session ended: its routing stage routed with 0 markers and +22.6 ps of setup at SS, and the ECO read hold at FF at its 7.5 ps target after 32 buffers, but no sign-off figure came from it. Release 1.2's layout meets the 55 ps hold times as it stands (release-1.2b).
+- A build of every stage from the RTL with the SRAM's checks derated has signed off once: rebuild-2 (runs/rebuild-2.rst), `make signoff` of 3b990a0 from an empty `build/`, ended with SIGNOFF PASS (28 passed, the rest not applicable) and 27 of 27 project steps, with hold at FF of +7.8 ps in func and +7.7 ps in shift and setup +25.6 ps at SS. Its layout is a new one and was not archived, so it is not a release, and one build does not show how far its hold margin varies from build to build. Of the builds before it, rebuild-1 (runs/rebuild-1.rst, c74f2ef) was ended by the session in its ECO stage.
 - Hold at FF is +6.1 ps in both modes (release-1.2b), at the template SRAM's `addr_in[4]`, whose hold time carries the 10% of the SRAM's typical-only view: the 6 ps kept for the chip's flat timing is met by 0.1 ps, and two more template SRAM inputs lie within 0.4 ps of it (`addr_in[3]` at +6.33 ps, `addr_in[0]` at +6.48 ps). The layout was not changed for them.
 - The ECO joins only the router's truncated cut ends on pins: 12 on 11 nets in release-1.2, and none left that could stop its route. In the run's third attempt the join also took 46 ends written with the default extension, and 6 of those pieces were lost in the ECO's route, leaving six nets open. The command's routing item found them; the flow itself checks no opens after the ECO.
 - Input paths' hold at FF: the flow's sessions load the slow and the fast corner together, and so take another register as the inputs' reference than the command does, 20.0 ps later at FF in release-1.2. Every stage before the ECO therefore reads input paths' hold at FF about 20 ps better than sign-off does. Only the ECO's second part corrects for it: in release-1.2 it added 14 buffers on input paths, among them the scan input that the command read at -1.1 ps in the run's fourth attempt.
@@ -78,11 +78,11 @@ The whole sign-off is
 
     make signoff
 
-It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), which gives a new layout, not the released one. `make signoff-archive` (`LAYOUT_FROM=archive`) takes release 1.2's archived layout as the final layout instead: it unpacks `release/tmr-1.2.odb.xz`, holds the database's SHA-256 to the manifest, copies it unchanged to `build/flow/6_final.odb`, writes the DEF, netlist, GDS and SPEF from it (`flow/reopen.tcl`), and builds synthesis to placement for the checks that read them. Both then build the hand-off views and run the sign-off command on the final layout in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check, the flow's power report, the spares at every stage that was built and the reach of release 1.2.1 on the final layout, each with its self-test, the ECO join's self-test when the ECO stage ran, and the release archive (below). It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` with the archived layout it took 1 h 40 min in release-1.2b (`make signoff` at dcb1658, as `make signoff-archive` is now) on 8 threads: 12 minutes to reopen the layout and build synthesis to placement, 10 minutes for the views and 35 minutes for the sign-off command, with the project's checks ending 79 minutes after the views. A build of every stage took 5 h 22 min in release-1.1 (4 h 10 min in release-1.0): 4 h 6 min for the layout, most of it in the two detailed routes (about 43 GB of memory), and 77 minutes for the sign-off command beside the project's checks.
+It builds every stage from synthesis to the GDS that is not yet built from the same inputs (each stage is redone when the content of its inputs changes), which gives a new layout, not the released one. `make signoff-archive` (`LAYOUT_FROM=archive`) takes release 1.2's archived layout as the final layout instead: it unpacks `release/tmr-1.2.odb.xz`, holds the database's SHA-256 to the manifest, copies it unchanged to `build/flow/6_final.odb`, writes the DEF, netlist, GDS and SPEF from it (`flow/reopen.tcl`), and builds synthesis to placement for the checks that read them. Both then build the hand-off views and run the sign-off command on the final layout in both modes, with `--record`, beside the project's own checks of the final layout, which run in two lanes of at most 4 threads each: the read-back of the hand-off views and its self-test, the floorplan check on the routed database, the clock-tree measurements, the engine loops, the SLVT share, the scan shift through every chain, the step latency, the four-state simulation, the SRAM clock check, the flow's power report, the spares at every stage that was built and the reach of release 1.2.1 on the final layout, each with its self-test, the ECO join's self-test when the ECO stage ran, and the release archive (below). It ends with a line giving the steps passed and failed; the command's step passes only on SIGNOFF PASS. If the layout fails to build, nothing else runs. From an empty `build/` with the archived layout it took 1 h 40 min in release-1.2b (`make signoff` at dcb1658, as `make signoff-archive` is now) on 8 threads: 12 minutes to reopen the layout and build synthesis to placement, 10 minutes for the views and 35 minutes for the sign-off command, with the project's checks ending 79 minutes after the views. A build of every stage took 5 h 16 min in rebuild-2 (`make signoff` at 3b990a0): 3 h 46 min for the layout, most of it in the routing stage's detailed route (95 minutes, about 41 GB of memory), 9 minutes for the views and 41 minutes for the sign-off command, with the project's checks ending 80 minutes after the views. Earlier, 5 h 22 min in release-1.1 (4 h 10 min in release-1.0): 4 h 6 min for the layout, most of it in the two detailed routes (about 43 GB of memory), and 77 minutes for the sign-off command beside the project's checks.
 
 The detailed router does not repeat exactly between builds, so a rebuild is never the released layout. A release run therefore packs its final database into `release/` (`make archive`, xz, 30.4 MB for release-1.1's layout) with a manifest of SHA-256 sums and sizes of the archive, the GDS and every view, and reads it back equal to the release database in a fresh session (`make archive-check`). The archive and the manifest are committed from the release run. Once they are, `make signoff` checks the archive's sums in place of packing. The LEF depends only on the outline, the pins and the grid, so `release/tmr.lef` is committed and the command's rebuilt item holds every build to it.
 
-Releases are rebuilt by checking out their commit and running `make signoff`: release 1.0 at 2ee3c4a, release 1.1 at 9f7ae13. Release 1.2's layout is the archive, which `make signoff-archive` signs off as it stands. `make signoff` at dcb1658 or later builds a new layout from the RTL, with the SRAM's checks derated in every stage; no such run has been made. No build of release 1.2's flow from an empty folder by one commit has been made either (release-1.2's own run was resumed across commits; its pieces took about 55 minutes to the routing stage's detailed route, 71 minutes in that route, 50 minutes for the ECO stage and finishing, 8 minutes for the views and 25 minutes for the command, with the project's checks ending about 20 minutes after it, on 8 threads). Release 1.2.1 is built from release 1.2's committed archive alone by `make signoff-1.2.1`; it has not been run. A rebuild gives a layout that differs from the released one within the router's spread (about 5 ps of setup).
+Releases are rebuilt by checking out their commit and running `make signoff`: release 1.0 at 2ee3c4a, release 1.1 at 9f7ae13. Release 1.2's layout is the archive, which `make signoff-archive` signs off as it stands. `make signoff` at dcb1658 or later builds a new layout from the RTL, with the SRAM's checks derated in every stage; rebuild-2 (runs/rebuild-2.rst) is such a run, at 3b990a0, and signed off. No build of release 1.2's flow from an empty folder by one commit has been made either (release-1.2's own run was resumed across commits; its pieces took about 55 minutes to the routing stage's detailed route, 71 minutes in that route, 50 minutes for the ECO stage and finishing, 8 minutes for the views and 25 minutes for the command, with the project's checks ending about 20 minutes after it, on 8 threads). Release 1.2.1 is built from release 1.2's committed archive alone by `make signoff-1.2.1`; it has not been run. A rebuild gives a layout that differs from the released one within the router's spread (about 5 ps of setup).
 
 Release 1.2.1 is kept as patches in `eco/patches` (RTL, documents, bench), which `make eco-copy` applies to a copy of the project in `build/eco/project`, so that the committed RTL, bench and cases stay release 1.2's. Its gate-level change is a list of spare connections (`eco/metal/connections.tsv`), which `make eco-metal` applies to release 1.2's archived database, refusing any other start, with only the changed nets routed again. `signoff/tmr-eco.toml` is its own configuration, with the same limits, a `[frozen]` table that starts at the archive, and the patched RTL synthesised afresh (`make eco-synth`) for the equivalence item.
 
